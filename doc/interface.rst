@@ -1,0 +1,197 @@
+Langen-FFS interface
+====================
+
+This page gives what is seen at the ports of ``langen_ffs``: the pins, the
+protocols, the register ring and what happens wherever two requests meet. The
+function behind it is in ``doc/spec.rst``. A testbench can be written from these
+two pages alone.
+
+Ports
+-----
+
+=================  =====  ======  ============  ========================================
+port               dir    width   clock         function
+=================  =====  ======  ============  ========================================
+``clk``            in     1                     core clock, 1.0 GHz
+``rst_n``          in     1       async         core reset, active low
+``tgt_valid``      in     1       clk           target beat valid
+``tgt_first``      in     1       clk           beat 0 of a frame
+``tgt_data``       in     64      clk           four 16-bit points, point 0 in bits 15:0
+``tgt_ready``      out    1       clk           the block takes the beat
+``phs_valid``      out    1       clk           phase beat valid
+``phs_first``      out    1       clk           beat 0 of an output frame
+``phs_data``       out    64      clk           four 16-bit phase points, point 0 in 15:0
+``phs_ready``      in     1       clk           the receiver takes the beat
+``ring_clk``       in     1                     register ring clock, 100 MHz
+``rst_ring_n``     in     1       async         ring reset, active low
+``ring_sel``       in     1       ring_clk      frame select
+``ring_in``        in     1       ring_clk      serial data in, most significant bit first
+``ring_out``       out    1       ring_clk      serial status out, most significant bit first
+``scan_en``        in     1       both          scan shift enable
+``scan_in``        in     9       both          chains 7:0 on clk, chain 8 on ring_clk
+``scan_out``       out    9       both          chain outputs
+=================  =====  ======  ============  ========================================
+
+Both data ports use valid/ready: a beat moves on a rising ``clk`` edge where
+valid and ready are both high. Once ``phs_valid`` is high, ``phs_data`` and
+``phs_first`` hold until the beat moves or the core is reset. Points are in
+raster order: row 0 first, ``x`` ascending within a row. A frame is 2,048
+beats.
+
+Target port
+-----------
+
+A frame opens with a beat that has ``tgt_first`` high. Beats with ``tgt_first``
+low while no frame is open are taken and discarded. After taking the first beat,
+the block lowers ``tgt_ready`` until it has fetched the ring's configuration for
+that frame (a handshake of about 40 to 60 ``clk`` cycles). The configuration
+decides what the frame is:
+
+- ``EIG_LOAD`` = 1: an eigenvalue frame. Its points are stored raw in EIG. The
+  eigenvalue-valid flag clears when the frame starts to be written and sets
+  when its last beat is stored. No solve follows.
+- ``EIG_LOAD`` = 0 and a valid grid: a target frame. Its points are converted
+  to log density and stored in TGT. When its last beat is stored,
+  ``tgt_ready`` stays low until that frame's solve has issued its last target
+  read, in its last step.
+- ``EIG_LOAD`` = 0 and no valid grid: the frame is dropped. Its beats are
+  taken and discarded, and the error flag ``err_no_eig`` sets.
+
+A solve starts when its frame is stored, the grid is valid, and the previous
+frame's output has sent its last beat. It runs ``STEPS`` steps and one output
+pass. The phase frame then appears on the phase port.
+
+Phase port
+----------
+
+Each solve sends one frame of 2,048 beats, the first with ``phs_first`` high.
+``phs_ready`` can be low for any time. The output stalls, and the next solve
+waits for the output to end, although the next frame may already be loading.
+A receiver that sees ``phs_first`` in the middle of a frame must drop the
+partial frame, which happens only after a core reset.
+
+Phase point ``(x, y)`` is ``((h q) >> 8) mod 2^16`` (``doc/spec.rst``). At
+``STEPS`` = 4 and with ``phs_ready`` high, the last phase beat comes at most
+100,000 ``clk`` cycles after the last target beat, for any frame.
+
+Register ring
+-------------
+
+The ring is a 40-bit shift register on ``ring_clk``. While ``ring_sel`` is low,
+the ring loads its status word into the shift register on every rising edge.
+While ``ring_sel`` is high, each rising edge shifts ``ring_in`` into bit 0 and
+``ring_out`` shows bit 39. A host therefore reads status bit 39 before the
+first shift edge and status bit ``39 - k`` after ``k`` edges, and after 40 edges
+the register holds the 40 bits it shifted in, the first one in bit 39.
+
+When ``ring_sel`` is sampled low after exactly 40 edges with it high, the
+configuration fields take the shifted word. A frame of any other length, or
+one with ``STEPS`` = 0, changes nothing and sets ``err_ring``.
+
+Configuration word (written):
+
+========  ===============  ========  ==========================================
+bits      field            default   meaning
+========  ===============  ========  ==========================================
+39:36     ``STEPS``        4         linearization steps, 1 to 15
+35        ``EIG_LOAD``     0         the next frame is the eigenvalue grid
+34:32     reserved         0         ignored
+31:16     ``DISP_SCALE``   0x2000    displacement scale ``d``, u4.12
+15:0      ``PHASE_SCALE``  0x0100    phase scale ``q``, u8.8
+========  ===============  ========  ==========================================
+
+Status word (read):
+
+========  ================  ===============================================
+bits      field             meaning
+========  ================  ===============================================
+39        ``busy``          a stored frame waits for, or is in, its solve
+                            or output
+38        ``eig_valid``     a complete eigenvalue grid is stored
+37        ``err_restart``   a ``tgt_first`` came inside a frame
+36        ``err_no_eig``    a target frame was dropped for want of a grid
+35        ``err_ring``      a ring frame had the wrong length or ``STEPS`` = 0
+34:32     0
+31:16     ``frame_count``   output frames completed since the core reset
+15:0      0
+========  ================  ===============================================
+
+The error flags are sticky until the reset of their own domain (``err_ring``
+is the ring's, the others the core's).
+
+Configuration and status handshake
+----------------------------------
+
+The core fetches the configuration through a four-phase handshake. The core
+raises a request. The ring sees it through a synchronizer, freezes a copy of
+its configuration fields, takes the core's status snapshot (held still while
+the request is high), and raises an acknowledge. The core sees the acknowledge,
+takes the frozen copy and lowers the request, and the ring then lowers the
+acknowledge. No multi-bit value crosses while it can change.
+
+The core starts an exchange when its reset ends, at each accepted
+``tgt_first``, and whenever its status differs from the status it last sent.
+If one is already running, the new one follows it. ``STEPS``,
+``DISP_SCALE`` and ``PHASE_SCALE`` are taken from the latest copy at the start
+of each solve, so no solve sees a mix. ``EIG_LOAD`` is taken only from the
+exchange that a frame's ``tgt_first`` started.
+
+The ring's status word is therefore the core's status as of the last exchange,
+refreshed within about 100 ``clk`` cycles of any change, and ``err_ring`` live.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer, so the logic leaves reset two edges of its own clock after the
+reset input rises.
+
+A core reset alone abandons any open frame, solve and output, clears
+``eig_valid``, the core's error flags and ``frame_count``, and starts an
+exchange when it ends, so it fetches the ring's current configuration.
+``tgt_ready``, ``phs_valid`` and ``phs_first`` fall as soon as ``rst_n`` falls
+and stay low until the core is out of reset. The output frame that was cut is
+not resumed, and the next output frame starts with ``phs_first``.
+
+A ring reset alone returns the configuration to its defaults and clears
+``err_ring``. ``ring_out`` falls at once. A running solve finishes with the
+copy it took, and the next exchange fetches the defaults. An exchange cut by
+either reset is started again by the core.
+
+No port takes a transfer while the logic behind it is in reset, and a transfer
+attempted in the first cycle after ``rst_n`` rises is not taken.
+
+Where requests meet
+-------------------
+
+=======================================  =============================================
+case                                     outcome
+=======================================  =============================================
+a frame arrives during a solve           taken once the solve's last step has issued
+                                         its last target read (``tgt_ready`` low until
+                                         then); its solve starts after the output
+``tgt_first`` inside a frame             the partial frame is abandoned, the beat opens
+                                         a new frame, ``err_restart`` sets
+a ring write during a solve              the running solve keeps its copy; the next
+                                         solve takes the new fields
+a ring write against a frame's           the exchange started by ``tgt_first``
+``EIG_LOAD``                             decides; a later write applies to the next
+                                         frame
+an eigenvalue frame while a solve runs   ``tgt_ready`` stays low until that solve's
+                                         last forward-y pass has read its last
+                                         eigenvalue word
+a ring frame during an exchange          the exchange carries the frozen copy of
+                                         before or after the write, never a mix
+``phs_ready`` held low                   the output waits, the next solve waits, the
+                                         next frame may load
+a transfer during a reset or in the      not taken
+first cycle after it
+=======================================  =============================================
+
+Scan
+----
+
+With ``scan_en`` high both clocks shift the chains at up to 100 MHz. Chains
+0 to 7 are on ``clk`` and chain 8 on ``ring_clk``, each from ``scan_in[i]`` to
+``scan_out[i]``. In the RTL the scan outputs are tied low. The flow stitches
+the chains, and the scan shift test checks each one.

@@ -1,0 +1,347 @@
+Langen-FFS specification
+========================
+
+Langen-FFS is the freeform lens solver of a light-steering projector. It takes
+a 128x64 target luminance grid, solves for the lens height that maps a uniform
+source onto that target, and streams the height out as modulator phase. The
+block is flat, runs on one 1.0 GHz core clock (``clk``) with a 100 MHz register
+ring (``ring_clk``), and holds its grids in twenty 256x128 single-port SRAMs.
+This page is the specification that the RTL, the reference model
+(``model/ffs_model.py``) and the testbench are written from. The port-level
+view, with every register and every case where two requests meet, is in
+``doc/interface.rst``.
+
+Operation
+---------
+
+A frame arrives on the target port as 2,048 beats of four 16-bit luminance
+points in raster order (row ``y`` = 0 first, ``x`` ascending, point 0 in bits
+15:0). The ingest unit converts each point to natural-log density and writes
+the target memory (TGT). When the last beat is stored, the eigenvalue grid is
+loaded and the previous frame's output has finished, a solve starts.
+
+A solve runs ``STEPS`` linearization steps (default 4) and one output pass.
+Each step is one linearized Monge-Ampere update of the lens height ``h``:
+
+#. P1, resample. The warper forms the height gradient and Laplacian, the
+   resampler samples the target at the displaced point and writes the residual
+   ``r = S - T(p + u) - d Lh`` to work buffer A (WKA).
+#. P2, forward x. A 128-point DCT-II along each row, WKA to WKB. It runs two
+   rows behind P1.
+#. P3, forward y. A 64-point DCT-II along each column, then each coefficient
+   times the stored reciprocal eigenvalue, WKB to WKA.
+#. P4, inverse y. A 64-point DCT-III along each column, WKA to WKB.
+#. P5, inverse x. A 128-point DCT-III along each row, and the warper adds the
+   result, divided by the displacement scale, to the height in HGT.
+
+After the last step, P6 reads the height, scales it to phase and streams it out
+on the phase port in raster order, four points a beat.
+
+The update follows from light conservation. A source point ``p`` lands on
+``p + u`` with ``u = d grad h`` (``d`` is ``DISP_SCALE``), so the densities
+obey ``S = T(p + u) det(I + Du)``. In natural logs the determinant linearizes to
+``d Lh``, where ``L`` is the five-point Laplacian with mirrored edges. The
+residual ``r`` therefore includes the current height's own Laplacian, and the
+step solves ``d L delta = r`` for the correction, which shrinks to zero as the
+lens converges. The cosine transforms diagonalize ``L`` for the free (Neumann)
+boundary of the lens. The reference document (Chiu et al., "Real-time tone
+mapping processor", section 7.2) solves the same transform-and-divide system
+with sine transforms for a fixed boundary.
+
+The log density must be natural. A base-2 log would be 1/ln 2 times too large
+against ``d Lh`` and every lens would come out about 44% too strong.
+
+Numerics
+--------
+
+All arithmetic is on two's-complement integers. Two operations recur:
+
+- ``rnd(v, s)`` is ``(v + 2^(s-1)) >> s`` with an arithmetic shift for
+  ``s >= 1``, and ``v`` for ``s = 0``. It rounds halves up.
+- ``sat16(v)`` clamps ``v`` to [-32768, 32767].
+
+Stored formats:
+
+=============  ========  ============  =====================================
+quantity       memory    format        meaning of one LSB
+=============  ========  ============  =====================================
+``T``          TGT       s4.11         2^-11 of natural-log density
+``r``, ``A``,  WKA, WKB  s4.11         2^-11 (same units as ``T``)
+``B``
+``c``, ``D``,  WKA, WKB  s10.5         2^-5 of ``d h``, before ``1/d``
+``delta'``
+``h``          HGT       s9.6          2^-6 height unit
+``E``          EIG       4+12 float    see the divider
+=============  ========  ============  =====================================
+
+Register formats: ``DISP_SCALE`` (``d``) is u4.12 with 1.0 = 0x1000 and a
+default of 2.0, and values below 0x0100 act as 0x0100. ``PHASE_SCALE`` (``q``) is u8.8 with 1.0 = 0x0100.
+
+Log conversion
+~~~~~~~~~~~~~~
+
+Each luminance ``L`` (u16) becomes ``T = ln(max(L, 1))`` by shift and add, as
+in the reference document (Chiu et al., section 7.1), with natural-log
+constants:
+
+#. ``L' = max(L, 1)``, ``e`` = index of the most significant one of ``L'``
+   (0 to 15), ``m = L' << (15 - e)``.
+#. ``X = m << 5`` and ``Y = 2^20`` (1.20 fixed point), ``acc = 0``.
+#. For ``i`` = 1 to 13: ``t = Y + (Y >> i)``. If ``t <= X`` then ``Y = t`` and
+   ``acc = acc + LN[i]``.
+#. ``T = rnd(e * 45426 + acc, 5)``.
+
+``LN[i] = floor(65536 ln(1 + 2^-i) + 0.5)``, which is 26573, 14624, 7719, 3973,
+2017, 1016, 510, 256, 128, 64, 32, 16, 8 for ``i`` = 1 to 13, and 45426 is
+``ln 2`` in the same units. ``T`` lies in [0, 22713] and is always within one
+LSB of the exact log.
+
+The frame's mean log density is ``S = (sum of all 8,192 T) >> 13``. It stands
+in for the uniform source's log density. Only the zero-frequency coefficient
+sees it, and the divider discards that coefficient, so its one job is to
+centre ``r`` within its 16 bits.
+
+An eigenvalue frame is stored raw, with no conversion.
+
+Warper and resampler, P1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Heights outside the grid are mirrored: ``h[-1, y] = h[0, y]``,
+``h[128, y] = h[127, y]``, and the same in ``y`` at 0 and 63. In step 1 the
+warper takes every height as zero. For each point ``(x, y)``:
+
+#. ``gx = h[x+1, y] - h[x-1, y]`` and ``gy = h[x, y+1] - h[x, y-1]``.
+#. ``lap = h[x-1, y] + h[x+1, y] + h[x, y-1] + h[x, y+1] - 4 h[x, y]``.
+#. ``ux = clamp(rnd(d gx, 13), -8192, 8191)``, and ``uy`` alike. The
+   displacement is in 1/64 of a grid step.
+#. ``px = clamp(64 x + ux, 0, 8128)`` and ``py = clamp(64 y + uy, 0, 4032)``.
+#. ``dl = clamp(rnd(d lap, 7), -131072, 131071)``. The clamp cannot change
+   ``r``, since ``S - t`` is within +-22713.
+
+The resampler then takes ``x0 = px >> 6``, ``fx = px & 63``,
+``x1 = min(x0 + 1, 127)``, and ``y0``, ``fy``, ``y1 = min(y0 + 1, 63)`` alike,
+fetches the four target points and forms
+
+- ``a0 = T[x0, y0] (64 - fx) + T[x1, y0] fx``
+- ``a1 = T[x0, y1] (64 - fx) + T[x1, y1] fx``
+- ``t = rnd(a0 (64 - fy) + a1 fy, 12)``
+- ``r = sat16(S - t - dl)``
+
+Any exact integer evaluation of these sums gives the same ``t``.
+
+Cosine transforms
+~~~~~~~~~~~~~~~~~
+
+Each 1-D transform of length ``N`` (128 or 64, ``N = 2^m``) is computed through
+one ``N``-point complex FFT (Makhoul's mapping), with ``G`` = 7 guard bits. The
+RTL must reproduce the following steps exactly. Internal complex components
+never exceed 24 signed bits.
+
+Tables, indexed by ``t`` = 0 to 63 and ``k`` = 0 to 127::
+
+    TWC[t] = floor(16384 cos(2 pi t / 128) + 0.5)
+    TWS[t] = floor(16384 sin(2 pi t / 128) + 0.5)
+    CQ[k]  = floor(16384 cos(pi k / 256) + 0.5)
+    SQ[k]  = floor(16384 sin(pi k / 256) + 0.5)
+
+The rotations below use ``CQ'[k]`` and ``SQ'[k]``, which are ``CQ[k]`` and
+``SQ[k]`` for ``N`` = 128 and ``CQ[2k]`` and ``SQ[2k]`` for ``N`` = 64.
+
+The FFT kernel ``F(z, dir)`` is radix-2 decimation in frequency, with the input
+in natural order. For stage ``s`` = 0 to ``m - 1`` it takes blocks of
+``L = N >> s`` points and, for ``j`` = 0 to ``L/2 - 1`` in each block, the pair
+``a = z[j]``, ``b = z[j + L/2]``:
+
+- ``z[j] = rnd(a + b, 1)``, on each component;
+- ``p = a - b``, ``w = (TWC[t], dir * TWS[t])`` with ``t = j 2^s (128 / N)``;
+- ``z[j + L/2] = (rnd(p.re w.re - p.im w.im, 15), rnd(p.re w.im + p.im w.re, 15))``.
+
+``dir`` is -1 forward and +1 inverse. After the last stage the spectrum is in
+bit-reversed order, ``Z[k] = z[bitrev_m(k)]``. The halving in every stage makes
+the kernel ``1/N`` times a DFT.
+
+DCT-II, forward (P2 with ``N`` = 128, P3 with ``N`` = 64), from ``x[n]`` to
+``X[k]``:
+
+#. ``v[n] = x[2n] << 7`` and ``v[N - 1 - n] = x[2n + 1] << 7`` for
+   ``n < N/2``, imaginary parts zero.
+#. ``Z = F(v, -1)``.
+#. ``X[k] = sat16(rnd(Z[k].re CQ'[k] + Z[k].im SQ'[k], 21))``.
+
+This is ``X[k] = (1/N) sum x[n] cos(pi k (2n + 1) / 2N)``.
+
+DCT-III, inverse (P4 with ``N`` = 64, P5 with ``N`` = 128), from ``X[k]`` to
+``y[n]``:
+
+#. ``P = X[k]``, ``Q = X[N - k]`` (``Q = 0`` for ``k = 0``),
+   ``V[k] = (rnd(P CQ'[k] + Q SQ'[k], 7), rnd(P SQ'[k] - Q CQ'[k], 7))``.
+#. ``z = F(V, +1)``.
+#. ``y[2n] = g(Z[n].re)`` and ``y[2n + 1] = g(Z[N - 1 - n].re)``, where ``Z``
+   is ``z`` in natural order, ``g(v) = sat16(v)`` for ``N`` = 128 and
+   ``sat16(rnd(v, 1))`` for ``N`` = 64.
+
+This is ``y[n] = X[0] + 2 sum(k >= 1) X[k] cos(pi k (2n + 1) / 2N)``, the exact
+inverse of the forward transform, so the four passes together have a scale of
+one and the eigenvalue grid carries only the format change.
+
+Divider, P3
+~~~~~~~~~~~
+
+An eigenvalue entry ``E`` holds an exponent ``e = E[15:12]`` and a mantissa
+``M = E[11:0]``, meaning ``M 2^(e - 21)``. The divider gives
+
+``c = sat16(rnd(-(B M), 21 - e))``
+
+The entry for ``(kx, ky)`` is ``|1/lambda| 2^-6`` with
+``lambda = -4 sin^2(pi kx / 256) - 4 sin^2(pi ky / 128)``, and the minus sign
+of ``lambda`` is in the divider. The ``2^-6`` takes ``B`` from 2^-11 to the
+2^-5 unit of ``c``. To encode a value ``v``: ``e = floor(log2 v) + 10``,
+``M = floor(v 2^(21 - e) + 0.5)``, and if ``M`` = 4096 then ``M`` = 2048 and
+``e`` grows by one. Every nonzero entry has ``e`` in 1 to 15 and ``M`` in 2048
+to 4095, so the shift is 6 to 20. The entry for (0, 0) is zero, which drops the mean. The model's
+``eig`` command writes the grid.
+
+Height update, P5
+~~~~~~~~~~~~~~~~~
+
+At solve start the sequencer computes ``k = floor(2^23 / max(d, 256))`` (u5.11,
+at most 32768) with a serial divider. P5 then sets
+
+``h[x, y] = sat16(h[x, y] + rnd(delta'[x, y] k, 10))``
+
+with ``h`` taken as zero in step 1.
+
+Phase, P6
+~~~~~~~~~
+
+``phase = ((h q) >> 8) mod 2^16``, with an arithmetic shift. The wrap is the
+modulator's 2 pi.
+
+Memories
+--------
+
+Twenty ``fakeram_256x128`` macros, in five groups of four. A word is eight
+16-bit points, point ``i`` in bits ``16i + 15 : 16i``. The macro has no write
+mask, so every write is a whole word and every layout is chosen so that a pass
+fills whole words.
+
+Row words (TGT, EIG, and WKA as P1 writes it): point ``(x, y)`` is in slot
+``x mod 8`` of macro ``2 (y mod 2) + (x/8 mod 2)`` at address
+``8 (y/2) + x/16``. Any 2x2 neighbourhood therefore lies in at most one word of
+each macro.
+
+Height tiles (HGT): point ``(x, y)`` is in slot ``4 (y mod 2) + (x mod 4)`` of
+macro ``x/4 mod 4`` at address ``8 (y/2) + x/16``. A tile is four ``x`` by two
+rows, which is what P5 writes (two row lanes, four consecutive outputs).
+
+The transform passes write tile words in the layouts given in ``ffs_pkg``
+(``LANES`` lanes by ``8/LANES`` consecutive outputs), so that the transposing
+pass reads whole words. One package function per layout maps a point to
+(macro, address, slot), and every reader and writer uses it.
+
+The kit's fakeram model ORs each write into the old word and starts unknown, so
+its first frame already fails (a zero bit written over an unknown one stays
+unknown). The project simulates the macro with its own replace-write model,
+``tb/fakeram_256x128.sv``, in RTL and netlist runs and in sign-off. Like the
+kit's, it drives X on ``rd_out`` in a cycle without a read, and an unknown
+address or write enable corrupts the whole array.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+A read of a WKA, WKB, HGT or EIG macro takes exactly four cycles from the
+channel's address register to the consuming unit's input register: address
+register (edge 0), macro (edge 1), the channel's read register (edge 2), one
+transport register (edge 3) and the unit's input register (edge 4). A unit that
+drives a request in cycle ``c`` sees the word on the bank's ``rd_data`` in
+cycle ``c + 4`` and registers it at the end of that cycle. The bank also
+returns ``rd_valid`` beside the data, and each consumer asserts that it matches
+its own expectation, which holds every consumer to the four cycles. TGT stands
+next to the resampler, which keeps its own address register: a request in cycle
+``c`` gives data in cycle ``c + 2``.
+
+Writes are not latency-bound. Each bank has one read and one write port. Reads
+always go first, and a write that meets a read on the same macro waits in the
+channel for the next free cycle. A unit issues at most one write to a group
+every two cycles.
+
+Units
+-----
+
+Every unit sits behind its own clock gate (``ffs_clock_gate``), which the
+sequencer opens while the unit has work and which is forced open during reset
+and scan shift.
+
+================  ==============  ==============================================
+unit              module          job
+================  ==============  ==============================================
+ingest            ffs_ingest      target port, log conversion (four points a
+                                  cycle), frame mean, TGT and EIG writes
+warper            ffs_warp        P1 gradient, displacement and ``d Lh``; P5
+                                  height update
+resampler         ffs_resample    P1 sample position, TGT fetch with conflict
+                                  stall, bilinear interpolation, residual
+transform engine  ffs_xform       P2 to P5, ``LANES`` streaming 1-D transforms
+                                  with their tile address generators
+divider           ffs_divide      P3 coefficient times reciprocal eigenvalue
+phase output      ffs_phase       P6 HGT read, phase scale, phase port
+sequencer         ffs_seq         frame, solve and pass state, configuration
+                                  handshake, status, clock-gate enables
+register ring     ffs_ring        serial ring on ``ring_clk``
+memory            ffs_bank,       macro wrapper, channel registers, read mux,
+                  ffs_sram        transport stage
+wrappers          ffs_clock_gate, ICG with test enable, two-flop
+                  ffs_sync,       synchronizer, reset synchronizer
+                  ffs_reset_sync
+================  ==============  ==============================================
+
+Pass schedule
+~~~~~~~~~~~~~
+
+P1 and P2 start together. P2 reads a row pair only when P1 has written both
+rows, and its lanes work on two rows at once, so it runs about two rows behind
+and P1's stalls do not lengthen the step. P3, P4 and P5 each start when the
+previous pass's last write has landed. P6 follows the last P5. The next solve
+starts when its frame is stored and P6 has sent its last beat.
+
+Lanes: in P1 the two lanes take x-adjacent points, in P2 and P5 two adjacent
+rows, and in P3 and P4 two adjacent columns (``kx``, ``kx + 1``), so the
+divider reads one EIG word a cycle.
+
+The resampler serves both lanes in one cycle when no TGT macro is asked for two
+different words, and otherwise serves them one after the other, with exactly
+one stall cycle. The test compares words per macro. In step 1 every height is
+zero, both lanes ask each macro for the same word, and P1 never stalls.
+
+``tgt_ready`` is low from a frame's last beat until its solve's last P1 has
+issued its last TGT read, so the next frame loads during the rest of the solve
+but never over a target still in use.
+
+Solve time
+~~~~~~~~~~
+
+A transform pass takes 4,096 cycles of streaming plus its fill, and P1 takes
+4,096 plus one cycle per stall (at most 8,192). With P2 behind P1, a step costs
+about ``max(P1, 4,096) + 3 x 4,096`` plus four fills, and a solve ``STEPS``
+steps plus P6's 2,048 beats. At ``STEPS`` = 4 this must stay under 100,000
+cycles from the last target point to the last phase point, with ``phs_ready``
+held high, for any input. ``STEPS`` above 4 cannot meet it, and the target is
+held only at 4.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``ring_clk`` are asynchronous. Every crossing is a two-flop
+synchronizer (``ffs_sync``) or data held stable under the four-phase handshake
+(``doc/interface.rst``). Each reset input is asserted asynchronously and
+released through ``ffs_reset_sync`` in its own domain. All other flops reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+``tgt_ready``, ``phs_valid`` and ``phs_first`` are ANDed with the core's
+synchronized reset, and ``ring_out`` with the ring's, so they fall as soon as
+reset asserts.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
+``scan_en`` = 1. Every flop but the reset synchronizers' is a scan flop, and the
+chains never mix clocks: eight chains on ``clk`` (``scan_in[7:0]``) and one on
+``ring_clk`` (``scan_in[8]``). The RTL has the scan ports with ``scan_out``
+tied low, and the flow stitches the chains.
