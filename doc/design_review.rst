@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+(area and pins against the floorplan, timing across corners, clocks, power, and
+the design's own hazards). A second review of the plan added DR-18 to DR-22.
+Each row gives the failing case, its severity, the fix that is now in the
+specification, and the test or run that covers it. "Bench" names a run of the
+top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - The kit's SRAM model ORs each write into the old word and starts
+       unknown, so the first frame's zero bits stay unknown and step 2's
+       residual is ORed over step 1's coefficients.
+     - serious
+     - Own replace-write model ``tb/fakeram_256x128.sv``, used in every
+       simulation and named as the macro's model in sign-off.
+     - bench ``rewrite``, ``workload``
+   * - DR-02
+     - Without the current height's Laplacian in the residual, every step adds
+       the whole solution again (``h4`` = 3.9 ``h1`` on a cosine target).
+     - serious
+     - P1 subtracts ``d Lh`` (five-point, mirrored edges), and EIG holds the
+       reciprocal eigenvalues of exactly that operator.
+     - ``model/test_model.py`` (correction halves each step; lens within 0.2%
+       of a floating-point solve); bench matches the model bit for bit
+   * - DR-03
+     - At two lanes an EIG tile word gets its points in beats 0, 32, 64 and 96
+       of the boot frame, which needs a 6,200-flop buffer.
+     - serious
+     - EIG is stored in row words like TGT, and P3's lanes take adjacent
+       ``kx``, so the divider reads one word a cycle.
+     - bench ``boot``
+   * - DR-04
+     - Four steps of five passes plus a stall on every P1 pair come to about
+       102,000 cycles, over the 100,000 target.
+     - serious
+     - P2 runs two rows behind P1, so P1's stalls no longer add to the step.
+     - bench ``stalls`` and ``workload`` (``FIGURE solve_cycles``), sign-off
+       goal on the largest
+   * - DR-05
+     - Units behind clock gates whose enables start unknown never see a reset
+       edge, so handshake outputs stay unknown, and a stalled phase unit
+       keeps ``phs_valid`` high through reset.
+     - serious
+     - Gates forced open during their domain's reset; ``tgt_ready``,
+       ``phs_valid``, ``phs_first`` and ``ring_out`` ANDed with the
+       synchronized reset.
+     - four-state reset simulation; bench ``core_reset``, ``ring_reset``
+   * - DR-06
+     - With configuration taken only at solve start, the boot grid is
+       converted into TGT and the next real frame becomes the grid.
+     - serious
+     - ``EIG_LOAD`` taken at each accepted ``tgt_first``; a frame without a
+       valid grid is dropped with ``err_no_eig``.
+     - bench ``boot``
+   * - DR-07
+     - A toggle handshake is back at 0 after two writes, so a core reset sees
+       no change and solves with defaults while the ring reads back the
+       host's values.
+     - serious
+     - Four-phase level handshake started by the core at reset exit and at
+       each ``tgt_first``, against a frozen copy in the ring.
+     - bench ``core_reset``, ``ring_reset`` (odd and even write counts)
+   * - DR-08
+     - A frame sent during a solve overwrites the only target copy.
+     - serious
+     - ``tgt_ready`` low from a frame's last beat until its solve's last P1
+       has issued its last target read.
+     - bench ``backpressure``
+   * - DR-09
+     - The frame count crosses to ``ring_clk`` bit by bit and can read 15
+       between 7 and 8.
+     - serious
+     - Status crosses as a snapshot held under the handshake.
+     - sign-off ``crossings``
+   * - DR-10
+     - A clock lead large enough for the macros' 50 ps hold eats most of the
+       skew budget at the slow corner, and five buffers per input exceed the
+       hold-cell budget.
+     - serious
+     - RVT launch flops, a macro lead of at most 12 ps at FF, one buffer per
+       input, 57 ps of skew for the rest of the tree.
+     - clock script (lead and tree skew at SS and FF), hold-cell script
+   * - DR-11
+     - Twenty macros, ten 12 um channels and a 75 um island are longer than
+       the strip.
+     - serious
+     - No halo on pin-facing edges, channel width derived from the outline
+       with a 10 um floor.
+     - CI floorplan check; early sign-off tap rule
+   * - DR-12
+     - The cell ceiling of the limits allows 144,000 cells after synthesis.
+     - minor
+     - None: it is a ceiling, and the count is reported against the 48,000
+       estimate.
+     - cell count in ``runs/``
+   * - DR-13
+     - A channel address register in front of the macro made reads five
+       cycles.
+     - serious
+     - The channel register is cycle 0, and far units compute addresses a
+       cycle earlier.
+     - RTL assertions on ``rd_valid`` at every consumer
+   * - DR-14
+     - Transposing passes at two lanes use half of each tile word per read.
+     - minor
+     - Accepted; each such word is read twice and counted in power.
+     - workload activity
+   * - DR-15
+     - Beats after a mid-frame core reset are taken as a new frame.
+     - minor
+     - Beats are discarded until ``tgt_first``; a ``tgt_first`` inside a
+       frame restarts it with ``err_restart``.
+     - bench ``frame_errors``
+   * - DR-16
+     - ``STEPS`` above 4 cannot meet 100,000 cycles.
+     - minor
+     - The target holds at ``STEPS`` = 4; the specification gives the step
+       cost for other values.
+     - bench ``config`` (``STEPS`` 1 and 15, no figure)
+   * - DR-17
+     - A conflict test on whole neighbourhoods stalls one pair in four even
+       in step 1.
+     - minor
+     - The test compares words per macro, and a stall costs one cycle.
+     - RTL assertion: no stall while the height is zero
+   * - DR-18
+     - A base-2 log density against an unscaled ``d Lh`` gives a lens about
+       44% too strong, and a model written from the same text agrees.
+     - serious
+     - Natural-log constants in the shift-and-add log.
+     - ``model/test_model.py`` light-conservation test in floating point
+   * - DR-19
+     - Nothing divides the correction by ``d``, so the residual shrinks by
+       ``1 - d`` per step and diverges above ``d`` = 2.
+     - serious
+     - A serial divider forms ``k = 2^23 / d`` at solve start and P5 scales
+       the correction by it.
+     - ``model/test_model.py``; bench runs at several ``DISP_SCALE`` values
+   * - DR-20
+     - An eigenvalue frame taken after the last P1 collides with the last
+       P3's EIG reads and mixes old and new entries.
+     - serious
+     - After ``tgt_first`` the port waits for the configuration; an
+       eigenvalue frame waits for the running solve's last P3.
+     - bench ``eig_reload``
+   * - DR-21
+     - A core reset during output leaves the receiver counting beats from the
+       middle of a frame, displacing every later frame.
+     - serious
+     - ``phs_first`` marks beat 0; a receiver drops a partial frame.
+     - bench ``core_reset`` with the monitor running through the reset
+   * - DR-22
+     - Status refreshed only at reset and ``tgt_first`` leaves a host waiting
+       for ``eig_valid`` forever.
+     - serious
+     - The core also starts an exchange whenever its status changes.
+     - bench ``boot`` (polls ``eig_valid`` before the first frame)
