@@ -234,10 +234,27 @@ Height tiles (HGT): point ``(x, y)`` is in slot ``4 (y mod 2) + (x mod 4)`` of
 macro ``x/4 mod 4`` at address ``8 (y/2) + x/16``. A tile is four ``x`` by two
 rows, which is what P5 writes (two row lanes, four consecutive outputs).
 
-The transform passes write tile words in the layouts given in ``ffs_pkg``
-(``LANES`` lanes by ``8/LANES`` consecutive outputs), so that the transposing
-pass reads whole words. One package function per layout maps a point to
-(macro, address, slot), and every reader and writer uses it.
+The transform passes write words laid out so that the pass reading them
+uses at least two points of each word in one cycle, and the transposing pass
+reads whole words with no buffer larger than a few words per lane:
+
+==========  ==========================================  ==========  ==============  ===============
+pass, bank  a word holds                                macro       address         slot
+==========  ==========================================  ==========  ==============  ===============
+P2, WKB     row ``y``, ``x`` in 4g..4g+3 and             ``x[3:2]``  ``{y, x[5:4]}``  ``{x6, x[1:0]}``
+            4g+64..4g+67
+P3, WKA     columns ``x`` and ``x+64``, ``y`` in         ``x[1:0]``  ``{x[5:2],``    ``{x6, y5, y0}``
+            2k, 2k+1, 2k+32, 2k+33                                   ``y[4:1]}``
+P4, WKB     columns ``x`` and ``x+64``, the rows of row  ``x[1:0]``  ``{x[5:2], i}``  ``{x6, y5, y0}``
+            pairs 16+i and 15-i
+==========  ==========================================  ==========  ==============  ===============
+
+Here ``x`` and ``y`` are the point's indices in the grid that the pass writes
+(frequency or space), and ``i`` is ``y[4:1]`` for ``y`` >= 32 and its
+complement below. The pairings follow the FFT: P2's first butterfly takes
+``x[2j]`` with ``x[127 - 2j]``, and P5's inverse takes row ``k`` with row
+``N - k``. One package function per layout maps a point to (macro, address,
+slot), and every reader and writer uses it.
 
 The kit's fakeram model ORs each write into the old word and starts unknown, so
 its first frame already fails (a zero bit written over an unknown one stays
@@ -304,9 +321,13 @@ and P1's stalls do not lengthen the step. P3, P4 and P5 each start when the
 previous pass's last write has landed. P6 follows the last P5. The next solve
 starts when its frame is stored and P6 has sent its last beat.
 
-Lanes: in P1 the two lanes take x-adjacent points, in P2 and P5 two adjacent
-rows, and in P3 and P4 two adjacent columns (``kx``, ``kx + 1``), so the
-divider reads one EIG word a cycle.
+Lanes: in P1 the two lanes take x-adjacent points. P2 runs one row at a
+time: its first butterfly is fed with the pairs ``(x[2j], x[127 - 2j])`` and
+the two lanes run the two 64-point halves. P3's lanes take adjacent columns
+(``kx``, ``kx + 1``), so the divider reads one EIG word a cycle. P4's lanes
+take columns ``kx`` and ``kx + 64``, and P5's two adjacent rows. Each lane is a
+radix-2 single-delay-feedback pipeline, and lane 1 runs a few cycles behind
+lane 0 so that one twiddle multiplier per stage serves both.
 
 The resampler serves both lanes in one cycle when no TGT macro is asked for two
 different words, and otherwise serves them one after the other, with exactly

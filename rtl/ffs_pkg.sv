@@ -45,8 +45,8 @@ package ffs_pkg;
     return {y[0], x[1:0]};
   endfunction
 
-  // Transform tiles. A transform pass writes LANES lanes by four
-  // consecutive outputs, and the next pass reads the word whole.
+  // Transform tiles. Each word holds eight outputs of a pass, chosen so
+  // that the pass reading it uses at least two of them in one cycle.
 
   // P2 output in WKB: row y, x in {4g..4g+3} and {4g+64..4g+67}
   function automatic logic [1:0] xrow_macro(input logic [6:0] x, input logic [5:0] y);
@@ -74,7 +74,8 @@ package ffs_pkg;
     return {x[6], y[5], y[0]};
   endfunction
 
-  // P4 output in WKB: columns x and x+64, row pairs 16+i and 15-i
+  // P4 output in WKB: columns x and x+64, rows of the row pairs 16+i and
+  // 15-i
   function automatic logic [3:0] xpair_index(input logic [5:0] y);
     return y[5] ? y[4:1] : ~y[4:1];
   endfunction

@@ -1,12 +1,10 @@
-// Transform engine, passes P2 to P5. Each lane is a radix-2 DIF pipeline of
-// single-delay-feedback units with delays 1, 2, 4 .. 32 and a last unit of
-// 1 or 64; a transform of 64 skips the first unit. P3 and P4 run one column
-// per lane and P5 one row per lane, while P2 runs one row at a time, its
-// first butterfly feeding the two half-length transforms of the lanes. The
-// lanes run offset by each unit's delay so that one twiddle multiplier per
-// unit serves both. Makhoul's permutations and the bit reversal are taken up
-// by the read order and the tile layouts, except where P4 pairs mirror rows
-// in a stack and P5 restores x order in two small buffers.
+// Transform engine for passes P2 to P5. Each lane is a radix-2 DIF pipeline
+// of single-delay-feedback units with delays 1, 2, 4 up to 32 and a last
+// unit of 1 or 64, and a transform of 64 skips the first unit. P3 and P4 run
+// a column per lane and P5 a row per lane, while P2 takes one row at a time
+// and its first butterfly feeds the two half-length transforms in the lanes.
+// The lanes run offset by each unit's delay, so one twiddle multiplier per
+// unit serves both.
 module ffs_xform
   import ffs_pkg::*;
 (
@@ -62,8 +60,7 @@ module ffs_xform
   output logic [5:0]             corr_y
 );
 
-  // --------------------------------------------------------------------
-  // Pass control
+  // pass control
 
   logic is_p2;
   logic is_p3;
@@ -95,9 +92,10 @@ module ffs_xform
   assign long_mode = is_p5;
   assign inverse = is_p4 || is_p5;
 
-  // Makhoul and pipeline orders. A transform of 64 takes position
-  // {t1,t2,t3,t4,t5,t0} at sample t and yields index {t0,t5,t4,t3,t2,t1};
-  // P5 takes position bitrev(t) ^ 1111110 and yields index t ^ 0111111.
+  // Sample t of a transform of 64 holds position {t1,t2,t3,t4,t5,t0} and
+  // gives index {t0,t5,t4,t3,t2,t1}. In P5, sample t holds position
+  // bitrev(t) ^ 1111110 and gives index t ^ 0111111, which puts even x out
+  // first in descending order and odd x after them in ascending order.
   function automatic logic [5:0] short_position(input logic [5:0] t);
     return {t[1], t[2], t[3], t[4], t[5], t[0]};
   endfunction
@@ -110,10 +108,7 @@ module ffs_xform
     return {~t[0], ~t[1], ~t[2], ~t[3], ~t[4], ~t[5], t[6]};
   endfunction
 
-  // --------------------------------------------------------------------
-  // Read side: one sample a cycle while read_on. P2 reads row by row and
-  // stops at row-pair boundaries until P1 is far enough ahead; the others
-  // stream 4,096 samples without a break.
+  // read side, one sample a cycle
 
   typedef enum logic [1:0] {
     READ_IDLE,
@@ -173,8 +168,9 @@ module ffs_xform
           if (read_last) begin
             read_state <= READ_IDLE;
           end else if (is_p2 && pair_end && ready_count != 4'd8) begin
-            // A new pair after a pause must leave a gap of at least 8
-            // cycles, so that the lanes keep the shared multipliers apart.
+            // P2 waits for P1 at a row-pair boundary. The pause must last
+            // at least 8 cycles, or the lanes could both need a shared
+            // multiplier at the edge of the gap.
             read_state <= READ_WAIT;
             idle_count <= 4'd0;
           end
@@ -190,8 +186,7 @@ module ffs_xform
   logic [7:0] req_addr;
   logic [1:0] req_role;
 
-  // P2: words W_q and W_15-q of the row in the first half, the one with
-  // x[3] = 0 first
+  // P2: words q and 15-q of the row, in the first half of the row only
   logic [5:0] p2_row;
   logic [3:0] p2_q;
   logic [3:0] p2_word;
@@ -202,7 +197,7 @@ module ffs_xform
   assign p2_word = p2_q ^ {4{read_index[4] ^ read_index[0]}};
   assign p2_x = {p2_word, 3'd0};
 
-  // P3: column pair kx, kx+1 with kx = 64 c[0] + 2 c[5:1]; Makhoul row
+  // P3: column pairs (0,1), (64,65), (2,3), (66,67) and so on
   logic [6:0] p3_kx;
   logic [5:0] p3_pos;
   logic [5:0] p3_y;
@@ -211,8 +206,8 @@ module ffs_xform
   assign p3_pos = short_position(read_index[5:0]);
   assign p3_y = p3_pos[5] ? 6'(7'd127 - {p3_pos, 1'b0}) : {p3_pos[4:0], 1'b0};
 
-  // P4: columns kx, kx+64; per group of four samples the words of k,
-  // 64 - k for even slots and 64 - k for odd slots
+  // P4: per group of four samples, the mirror words of the even and odd
+  // slots and the group's own word
   logic [6:0] p4_kx;
   logic [3:0] p4_group;
   logic [3:0] p4_key;
@@ -228,14 +223,14 @@ module ffs_xform
     endcase
   end
 
-  // P5: rows 2m, 2m+1; positions p and p^64 share a word, as do their
-  // mirrors 128 - p and 64 - p
+  // P5: positions p and p+64 share a word, and so do 128-p and 64-p
   logic [4:0] p5_pair;
   logic [5:0] p5_low;
   logic [5:0] p5_col;
 
   assign p5_pair = read_index[11:7];
-  assign p5_low = {~read_index[1], ~read_index[2], ~read_index[3], ~read_index[4], ~read_index[5], read_index[6]};
+  assign p5_low = {~read_index[1], ~read_index[2], ~read_index[3],
+                   ~read_index[4], ~read_index[5], read_index[6]};
   assign p5_col = read_index[0] ? 6'd0 - p5_low : p5_low;
 
   always_comb begin
@@ -268,9 +263,16 @@ module ffs_xform
   logic [1:0] rd_macro;
   logic [7:0] rd_addr;
 
+  // Macro addresses change only with a request, so that they are never
+  // unknown after reset.
   always_ff @(posedge clk) begin
-    rd_macro <= req_macro;
-    rd_addr <= req_addr;
+    if (!rst_n) begin
+      rd_macro <= 2'd0;
+      rd_addr <= 8'd0;
+    end else if (req_a || req_b) begin
+      rd_macro <= req_macro;
+      rd_addr <= req_addr;
+    end
   end
 
   assign wka_rd_macro = rd_macro;
@@ -278,7 +280,7 @@ module ffs_xform
   assign wkb_rd_macro = rd_macro;
   assign wkb_rd_addr = rd_addr;
 
-  // expected read data, four cycles after each request
+  // read data expected four cycles after each request
   logic [3:0]       wka_expect;
   logic [3:0]       wkb_expect;
   logic [3:0]       eig_expect;
@@ -308,8 +310,8 @@ module ffs_xform
   assert property (@(posedge clk) disable iff (!rst_n) wkb_rd_valid == wkb_expect[3]);
   assert property (@(posedge clk) disable iff (!rst_n) eig_rd_valid == eig_expect[3]);
 
-  // word registers: the last word and the one before it, or in P4 the
-  // words of k (now), 64 - k for even slots (prev) and for odd slots (odd)
+  // read words. In P4 word_prev and word_odd hold the mirror words of the
+  // even and odd slots.
   logic [127:0] word_now;
   logic [127:0] word_prev;
   logic [127:0] word_odd;
@@ -332,7 +334,7 @@ module ffs_xform
     end else begin
       word_prev <= word_now;
     end
-    if (read_arrives && arrive_role == 2'd2) begin
+    if (is_p4 && read_arrives && arrive_role == 2'd2) begin
       word_odd <= read_word;
     end
   end
@@ -341,32 +343,30 @@ module ffs_xform
     return word[16*slot +: 16];
   endfunction
 
-  // --------------------------------------------------------------------
-  // Sample side, seven cycles behind the read side
+  // sample side, seven cycles behind the read side
 
   logic [6:0]  sample_line;
   logic        sample_on;
   logic [11:0] sample_index;
-  logic [11:0] sample_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_line <= 7'd0;
-      sample_count <= 12'd0;
+      sample_index <= 12'd0;
     end else begin
       sample_line <= {sample_line[5:0], read_on};
       if (start) begin
-        sample_count <= 12'd0;
+        sample_index <= 12'd0;
       end else if (sample_on) begin
-        sample_count <= sample_count + 12'd1;
+        sample_index <= sample_index + 12'd1;
       end
     end
   end
 
   assign sample_on = sample_line[6];
-  assign sample_index = sample_count;
 
-  // P2: first half from the two words, second half 32 cycles later
+  // P2: the first half of a row comes from the two words and the second
+  // half from the same words 32 cycles later
   logic [15:0] p2_even [4];
   logic [15:0] p2_odd [4];
   logic [15:0] p2_keep [4];
@@ -377,7 +377,7 @@ module ffs_xform
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      // W_q has x[3] = q[0] = t[4]; it arrived second when t[4] is set
+      // word q came second when t[4] is set
       p2_even[i] = slot16(sample_index[4] ? word_now : word_prev, 3'(2 * i));
       p2_odd[i] = slot16(sample_index[4] ? word_prev : word_now, 3'(7 - 2 * i));
     end
@@ -410,12 +410,14 @@ module ffs_xform
     end
   end
 
-  // P2 cross-lane butterfly input: v[j] and v[j+64], j at sample t
+  // P2 cross-lane butterfly on v[j] and v[j+64]
   logic               cross_valid;
   logic               cross_start;
-  logic [6:0]         cross_idx;
-  logic signed [23:0] cross_a;
-  logic signed [23:0] cross_b;
+  logic [5:0]         cross_idx;
+  logic [15:0]        cross_a;
+  logic [15:0]        cross_b;
+  logic signed [24:0] cross_sum;
+  logic signed [24:0] cross_dif;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -428,17 +430,21 @@ module ffs_xform
   end
 
   always_ff @(posedge clk) begin
-    cross_idx <= {1'b0, sample_index[5:0]};
+    cross_idx <= sample_index[5:0];
     if (sample_index[5]) begin
-      cross_a <= 24'($signed({p2_late[31:16], 7'd0}));
-      cross_b <= 24'($signed({p2_late[15:0], 7'd0}));
+      cross_a <= p2_late[31:16];
+      cross_b <= p2_late[15:0];
     end else begin
-      cross_a <= 24'($signed({p2_a, 7'd0}));
-      cross_b <= 24'($signed({p2_b, 7'd0}));
+      cross_a <= p2_a;
+      cross_b <= p2_b;
     end
   end
 
-  // P3: both lanes from one word
+  // v = x << 7
+  assign cross_sum = 25'($signed({cross_a, 7'd0})) + 25'($signed({cross_b, 7'd0}));
+  assign cross_dif = 25'($signed({cross_a, 7'd0})) - 25'($signed({cross_b, 7'd0}));
+
+  // P3 inputs
   logic [6:0] in3_kx;
   logic [5:0] in3_pos;
   logic [5:0] in3_y;
@@ -465,7 +471,7 @@ module ffs_xform
     in3_x[1] <= slot16(word_prev, xrow_slot(in3_kx + 7'd1, in3_y));
   end
 
-  // P4: P = X[k], Q = X[64 - k] for columns kx and kx+64
+  // P4: X[k] and X[64-k] of columns kx and kx+64
   logic [6:0]  in4_kx;
   logic [5:0]  in4_k;
   logic [5:0]  in4_q;
@@ -487,8 +493,8 @@ module ffs_xform
     end
   end
 
-  // P5: P = X[p], Q = X[128 - p] for rows 2m and 2m+1; the second sample of
-  // each pair is kept, and lane 1 runs one cycle behind lane 0
+  // P5: X[p] and X[128-p] of rows 2m and 2m+1. Lane 1 runs a cycle behind
+  // lane 0, and the second sample of each pair is kept a cycle.
   logic [5:0]  in5_y;
   logic [6:0]  in5_p;
   logic [6:0]  in5_q;
@@ -549,8 +555,7 @@ module ffs_xform
     in5_late_m <= in5_m_now[1];
   end
 
-  // --------------------------------------------------------------------
-  // Rotations: before the transform in P4 and P5, after it in P2 and P3
+  // rotations, after the transform in P2 and P3 and before it in P4 and P5
 
   logic               rot_in_valid [2];
   logic               rot_in_start [2];
@@ -615,11 +620,10 @@ module ffs_xform
     );
   end
 
-  // --------------------------------------------------------------------
-  // Pipeline. Units 0 to 3 share one multiplier per unit between the
-  // lanes; lane 1 runs 1, 2, 4 and 8 cycles behind lane 0 at their inputs.
+  // Units 0 to 3 share one multiplier each between the lanes, so lane 1
+  // must reach them 1, 2, 4 and 8 cycles behind lane 0.
 
-  // unit 0, P5 only (P2 uses its multiplier for the cross-lane butterfly)
+  // unit 0, whose multiplier also serves P2's cross-lane butterfly
   logic               sdf0_valid [2];
   logic               sdf0_start [2];
   logic [6:0]         sdf0_idx [2];
@@ -661,13 +665,13 @@ module ffs_xform
       for (int l = 0; l < 2; l++) begin
         share0_in_valid[l] = cross_valid;
         share0_in_start[l] = cross_start;
-        share0_in_idx[l] = cross_idx;
+        share0_in_idx[l] = {1'b0, cross_idx};
         share0_in_im[l] = 25'sd0;
       end
       share0_in_diff[0] = 1'b0;
       share0_in_diff[1] = 1'b1;
-      share0_in_re[0] = 25'(cross_a) + 25'(cross_b);
-      share0_in_re[1] = 25'(cross_a) - 25'(cross_b);
+      share0_in_re[0] = cross_sum;
+      share0_in_re[1] = cross_dif;
     end else begin
       share0_in_valid = sdf0_valid;
       share0_in_start = sdf0_start;
@@ -695,7 +699,7 @@ module ffs_xform
     .out_im    (share0_im)
   );
 
-  // unit 1 inputs: lane 1 two cycles behind lane 0 (one more in P5)
+  // unit 1 inputs
   logic               unit1_valid [2];
   logic               unit1_start [2];
   logic signed [23:0] unit1_re [2];
@@ -745,7 +749,7 @@ module ffs_xform
     .out_im     (unit1_im[1])
   );
 
-  // units 1 to 3: feedback delays 2, 4, 8 with shared multipliers
+  // units 1 to 3
   logic               sdf_valid [1:3][2];
   logic               sdf_start [1:3][2];
   logic [6:0]         sdf_idx [1:3][2];
@@ -803,8 +807,7 @@ module ffs_xform
       .out_im    (twid_im[u])
     );
 
-    // lane 0 goes straight on; lane 1 waits 2 after unit 1 and 4 after
-    // unit 2, so that it is one delay behind at the next shared unit
+    // lane offsets
     assign stage_valid[u+1][0] = twid_valid[u][0];
     assign stage_start[u+1][0] = twid_start[u][0];
     assign stage_re[u+1][0] = twid_re[u][0];
@@ -967,9 +970,7 @@ module ffs_xform
     );
   end
 
-  // --------------------------------------------------------------------
-  // Results: X[k] from the rotation after P2 and P3, g(Z) after P4 and P5.
-  // Lane 0 waits eight cycles to meet lane 1.
+  // results, X[k] after P2 and P3 and g(Z) after P4 and P5
 
   logic               forward_mode;
   logic               inv_valid [2];
@@ -994,7 +995,7 @@ module ffs_xform
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      // P4: sat16(rnd(v, 1)); P5: sat16(v)
+      // rnd(v, 1) for P4
       inv_half[l] = 24'((25'(chain_re[l]) + 25'sd1) >>> 1);
     end
   end
@@ -1037,6 +1038,7 @@ module ffs_xform
   logic [5:0]  result_block_now;
   logic        result_seen;
 
+  // lane 0 waits eight cycles for lane 1
   ffs_xform_delay #(.WIDTH(16), .DEPTH(8)) u_align (
     .clk (clk),
     .d   (lane_value[0]),
@@ -1068,8 +1070,7 @@ module ffs_xform
     end
   end
 
-  // --------------------------------------------------------------------
-  // Writes
+  // writes
 
   logic         wr_req_a;
   logic         wr_req_b;
@@ -1078,7 +1079,7 @@ module ffs_xform
   logic [127:0] wr_req_data;
   logic [10:0]  wr_count;
 
-  // P2: row y, four slots t of both lanes
+  // P2 tiles
   logic [127:0] row_word;
   logic [127:0] row_full;
   logic [6:0]   row_kx;
@@ -1097,8 +1098,8 @@ module ffs_xform
     end
   end
 
-  // P3: divider, then lanes kx, kx+1 paired with kx+64, kx+65 of the next
-  // column pair, 64 cycles later
+  // P3: divider, then columns kx and kx+1 wait 64 cycles to meet kx+64
+  // and kx+65 in the next column pair
   logic [6:0]  dv_kx;
   logic [127:0] eig_word;
 
@@ -1120,15 +1121,14 @@ module ffs_xform
     end
   end
 
-  // eigenvalue requests, eleven cycles behind lane 0's last unit and five
-  // ahead of the divider input
+  // eigenvalue requests, five cycles ahead of the divider input
   logic [6:0]  entry_count;
   logic [6:0]  entry_slot;
   logic [5:0]  entry_block;
   logic [5:0]  entry_block_now;
   logic        entry_seen;
   logic [4:0]  entry_line_valid;
-  logic [4:0][11:0] entry_line;
+  logic [4:0][9:0] entry_line;
   logic [6:0]  entry_kx;
   logic [5:0]  entry_ky;
 
@@ -1139,7 +1139,7 @@ module ffs_xform
     if (chain_valid[0]) begin
       entry_count <= entry_slot + 7'd1;
     end
-    entry_line <= {entry_line[3:0], entry_block_now, entry_slot[5:0]};
+    entry_line <= {entry_line[3:0], entry_block_now[0], entry_block_now[5:3], short_index(entry_slot[5:0])};
   end
 
   always_ff @(posedge clk) begin
@@ -1161,12 +1161,19 @@ module ffs_xform
     end
   end
 
-  assign entry_kx = {entry_line[4][6], entry_line[4][11:7], 1'b0};
-  assign entry_ky = short_index(entry_line[4][5:0]);
+  // column pair c starts at kx = 64 c[0] + 2 c[5:1], and its EIG word
+  // needs kx[6:3] only
+  assign entry_kx = {entry_line[4][9:6], 3'd0};
+  assign entry_ky = entry_line[4][5:0];
 
   always_ff @(posedge clk) begin
-    eig_rd_macro <= row_macro(entry_kx, entry_ky);
-    eig_rd_addr <= row_addr(entry_kx, entry_ky);
+    if (!rst_n) begin
+      eig_rd_macro <= 2'd0;
+      eig_rd_addr <= 8'd0;
+    end else if (entry_line_valid[4]) begin
+      eig_rd_macro <= row_macro(entry_kx, entry_ky);
+      eig_rd_addr <= row_addr(entry_kx, entry_ky);
+    end
   end
 
   logic [11:0]  quot_count;
@@ -1233,8 +1240,8 @@ module ffs_xform
     end
   end
 
-  // P4: mirror rows through a stack of 32, then rows 2m and 2m+1 of row
-  // pairs 16+i and 15-i
+  // P4: rows 2m and 2m+1 come from mirror samples, so the first half of
+  // each column waits in a stack of 32
   logic [31:0]  stack [32];
   logic [31:0]  stack_top;
   logic [127:0] pair_word;
@@ -1319,8 +1326,13 @@ module ffs_xform
   logic [127:0] wr_data;
 
   always_ff @(posedge clk) begin
-    wr_macro <= wr_req_macro;
-    wr_addr <= wr_req_addr;
+    if (!rst_n) begin
+      wr_macro <= 2'd0;
+      wr_addr <= 8'd0;
+    end else if (wr_req_a || wr_req_b) begin
+      wr_macro <= wr_req_macro;
+      wr_addr <= wr_req_addr;
+    end
     wr_data <= wr_req_data;
   end
 
@@ -1347,12 +1359,9 @@ module ffs_xform
     end
   end
 
-  // --------------------------------------------------------------------
-  // P5: x order. Even x come out in descending order, odd x in ascending
-  // order, each half a row pair long. Even x wait in a buffer of 64 whose
-  // address runs the other way on every other row pair, so that a row pair
-  // writes each entry just after the one before has read it; odd x wait in
-  // a ring of 32. Correction x leaves 64 cycles after its row pair began.
+  // P5 x order. Even x wait in a buffer of 64 whose address runs the other
+  // way on every other row pair, so that each row pair writes an entry just
+  // after the one before has read it. Odd x wait in a ring of 32.
 
   logic [31:0] even_mem [64];
   logic [31:0] odd_mem [32];
@@ -1419,8 +1428,10 @@ module ffs_xform
   always_ff @(posedge clk) begin
     corr <= corr_index[0] ? odd_q : even_q;
     corr_x <= corr_index[6:0];
-    corr_y <= {corr_index[11:7], 1'b0};
+    corr_y[5:1] <= corr_index[11:7];
   end
+
+  assign corr_y[0] = 1'b0;
 
   assign finish = (is_p5 && corr_on && corr_index == 12'd4095)
                || (!is_p5 && (wr_req_a || wr_req_b) && wr_count == 11'd1023);

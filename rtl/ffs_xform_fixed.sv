@@ -79,24 +79,25 @@ module ffs_xform_fixed (
     a_scaled <= scaled;
   end
 
-  // stage B: 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1, in two halves
-  logic signed [40:0] b_re_hi;
+  // stage B: 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1, in two halves,
+  // the upper one kept in units of 2^10
+  logic signed [30:0] b_re_hi;
   logic signed [40:0] b_re_lo;
-  logic signed [40:0] b_im_hi;
+  logic signed [30:0] b_im_hi;
   logic signed [40:0] b_im_lo;
   logic               b_valid;
   logic               b_start;
 
   always_ff @(posedge clk) begin
     if (a_scaled) begin
-      b_re_hi <= (41'(a_re) <<< 13) + (41'(a_re) <<< 11) + (41'(a_re) <<< 10);
+      b_re_hi <= (31'(a_re) <<< 3) + (31'(a_re) <<< 1) + 31'(a_re);
       b_re_lo <= (41'(a_re) <<< 8) + (41'(a_re) <<< 6) + 41'(a_re);
-      b_im_hi <= (41'(a_im) <<< 13) + (41'(a_im) <<< 11) + (41'(a_im) <<< 10);
+      b_im_hi <= (31'(a_im) <<< 3) + (31'(a_im) <<< 1) + 31'(a_im);
       b_im_lo <= (41'(a_im) <<< 8) + (41'(a_im) <<< 6) + 41'(a_im);
     end else begin
-      b_re_hi <= 41'(a_re) <<< 14;
+      b_re_hi <= 31'(a_re) <<< 4;
       b_re_lo <= 41'sd0;
-      b_im_hi <= 41'(a_im) <<< 14;
+      b_im_hi <= 31'(a_im) <<< 4;
       b_im_lo <= 41'sd0;
     end
   end
@@ -105,8 +106,8 @@ module ffs_xform_fixed (
   logic signed [40:0] prod_re;
   logic signed [40:0] prod_im;
 
-  assign prod_re = b_re_hi + b_re_lo + 41'sd16384;
-  assign prod_im = b_im_hi + b_im_lo + 41'sd16384;
+  assign prod_re = (41'(b_re_hi) <<< 10) + b_re_lo + 41'sd16384;
+  assign prod_im = (41'(b_im_hi) <<< 10) + b_im_lo + 41'sd16384;
 
   // bits dropped by the rounding and the turn index
   logic unused_bits;

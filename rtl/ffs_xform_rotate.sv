@@ -42,32 +42,32 @@ module ffs_xform_rotate (
   logic signed [16:0] a_x2;
   logic signed [16:0] a_x3;
   logic signed [16:0] a_x4;
-  logic signed [15:0] a_y1;
-  logic signed [15:0] a_y2;
-  logic signed [15:0] a_y3;
-  logic signed [15:0] a_y4;
+  logic [14:0]        a_y1;
+  logic [14:0]        a_y2;
+  logic [14:0]        a_y3;
+  logic [14:0]        a_y4;
   logic               a_forward;
   logic               a_valid;
   logic               a_start;
 
   always_ff @(posedge clk) begin
-    a_y1 <= 16'(cos_value);
-    a_y2 <= 16'(sin_value);
+    a_y1 <= cos_value;
+    a_y2 <= sin_value;
     a_forward <= forward;
     if (forward) begin
       a_x1 <= 17'($signed(in_re[23:8]));
       a_x2 <= 17'($signed(in_im[23:8]));
       a_x3 <= {9'd0, in_re[7:0]};
       a_x4 <= {9'd0, in_im[7:0]};
-      a_y3 <= 16'(cos_value);
-      a_y4 <= 16'(sin_value);
+      a_y3 <= cos_value;
+      a_y4 <= sin_value;
     end else begin
       a_x1 <= 17'(in_re);
       a_x2 <= 17'(in_im);
       a_x3 <= 17'(in_re);
       a_x4 <= 17'(in_im);
-      a_y3 <= 16'(sin_value);
-      a_y4 <= 16'(cos_value);
+      a_y3 <= sin_value;
+      a_y4 <= cos_value;
     end
   end
 
@@ -81,10 +81,10 @@ module ffs_xform_rotate (
   logic               b_start;
 
   always_ff @(posedge clk) begin
-    b_m1 <= 32'(a_x1) * 32'(a_y1);
-    b_m2 <= 32'(a_x2) * 32'(a_y2);
-    b_m3 <= 32'(a_x3) * 32'(a_y3);
-    b_m4 <= 32'(a_x4) * 32'(a_y4);
+    b_m1 <= 32'(a_x1) * 32'($signed({1'b0, a_y1}));
+    b_m2 <= 32'(a_x2) * 32'($signed({1'b0, a_y2}));
+    b_m3 <= 32'(a_x3) * 32'($signed({1'b0, a_y3}));
+    b_m4 <= 32'(a_x4) * 32'($signed({1'b0, a_y4}));
     b_forward <= a_forward;
   end
 

@@ -223,6 +223,23 @@ module ffs_xform_tb;
     end
   endtask
 
+  // control outputs and macro addresses are never unknown after reset
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && $isunknown({done, wka_rd_en, wka_rd_macro, wka_rd_addr, wka_wr_en,
+                                            wka_wr_macro, wka_wr_addr, wkb_rd_en, wkb_rd_macro,
+                                            wkb_rd_addr, wkb_wr_en, wkb_wr_macro, wkb_wr_addr,
+                                            eig_rd_en, eig_rd_macro, eig_rd_addr, div_valid,
+                                            div_out_valid, corr_valid})) begin
+      $display("unknown control output at cycle %0d", cycle);
+      failures++;
+    end
+  end
+
   // corrections of P5 against [y][x]
   int corr_count;
   int corr_bad;
@@ -350,7 +367,13 @@ module ffs_xform_tb;
   task automatic single();
     grid_t source;
     int    cycles;
-    $display("single passes");
+    $display("single passes, after a reset in the middle of P5");
+    @(posedge clk);
+    start <= 1'b1;
+    pass <= XFORM_P5;
+    @(posedge clk);
+    start <= 1'b0;
+    repeat (2000) @(posedge clk);
     reset_dut();
     load("wide_r", source);
     fill(LAYOUT_ROW, source, 0);

@@ -6,6 +6,12 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/xform
 mkdir -p "$out"
 python3 "$root/tests/units/ffs_xform_cases.py" "$out/cases"
+verilator --lint-only -Wall "$root/tests/units/ffs_xform_lint.vlt" \
+  --top-module ffs_xform "$root/rtl/ffs_pkg.sv" "$root"/rtl/ffs_xform*.sv \
+  "$root/rtl/ffs_divide.sv" > "$out/lint.log" 2>&1 || { cat "$out/lint.log"; exit 1; }
+verilator --lint-only -Wall "$root/tests/units/ffs_xform_lint.vlt" \
+  --top-module ffs_divide "$root/rtl/ffs_pkg.sv" "$root/rtl/ffs_divide.sv" \
+  >> "$out/lint.log" 2>&1 || { cat "$out/lint.log"; exit 1; }
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module ffs_xform_tb -Mdir "$out/obj" -o ffs_xform_tb \
   "$root/rtl/ffs_pkg.sv" "$root"/rtl/ffs_xform*.sv "$root/rtl/ffs_divide.sv" \
