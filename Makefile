@@ -1,0 +1,145 @@
+# Langen-FFS build. Programs come from tools/flow.mk; results go to build/flow.
+#
+# A stage reruns when the contents of its inputs change. Each stage has a
+# stamp holding the SHA-256 of its inputs, rewritten only when that differs,
+# so a fresh checkout with new file times rebuilds nothing.
+
+include tools/flow.mk
+
+TOP := langen_ffs
+BUILD := build/flow
+export FLOW_BUILD := $(BUILD)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+DESIGN_JSON := design.json
+DESIGN_LIST = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
+RTL_FILES ?= $(call DESIGN_LIST,files)
+RTL_INCLUDES ?= $(call DESIGN_LIST,inc)
+FUNC_SDC := constraints/$(TOP).func.sdc
+SHIFT_SDC := constraints/$(TOP).shift.sdc
+FLOW_SETTINGS := flow/config.tcl flow/common.tcl
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+HIERARCHY := $(BUILD)/synth/$(TOP).hier.v
+LAYOUT_STAGES := floorplan tapcell pdn scan_swap global_place scan_stitch detail_place
+PLACED := $(BUILD)/detail_place.def
+IMAGE := $(BUILD)/reports/$(TOP).png
+
+.PHONY: all synth floorplan place image check-floorplan check-floorplan-cases eqcheck signoff-function signoff-early ci clean FORCE
+all: place image
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/floorplan.def
+place: $(PLACED)
+image: $(IMAGE)
+
+# Stamp: $(call stamp,FILES) writes the hashes of FILES to the target only
+# when they changed
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a step with its log, and show the end of the log when it fails
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2)"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+endef
+
+# Synthesis
+$(STAMPS)/synth.sha256: FORCE
+	@test -n "$(RTL_FILES)" || (echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1)
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk flow/config.tcl)
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	$(call run,synth,$(SYNTH) $(BUILD)/synth $(FUNC_SDC) $(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES))
+
+# Layout stages, each from the checkpoint of the one before
+floorplan_INPUT := $(NETLIST)
+tapcell_INPUT := $(BUILD)/floorplan.def
+pdn_INPUT := $(BUILD)/tapcell.def
+scan_swap_INPUT := $(BUILD)/pdn.def
+global_place_INPUT := $(BUILD)/scan_swap.def
+scan_stitch_INPUT := $(BUILD)/global_place.def
+detail_place_INPUT := $(BUILD)/scan_stitch.def
+
+floorplan_TOOL := $(FLOORPLAN_TOOL)
+tapcell_TOOL := $(TAPCELL_TOOL)
+pdn_TOOL := $(PDN_TOOL)
+scan_swap_TOOL := $(SCAN_SWAP_TOOL)
+global_place_TOOL := $(GLOBAL_PLACE_TOOL)
+scan_stitch_TOOL := $(SCAN_STITCH_TOOL)
+detail_place_TOOL := $(DETAIL_PLACE_TOOL)
+
+# Scan swap and stitch find the synchronizer modules in the hierarchical
+# netlist, and timed stages read the constraints
+scan_swap_EXTRA := $(HIERARCHY)
+scan_stitch_EXTRA := $(HIERARCHY) $(FUNC_SDC)
+global_place_EXTRA := $(FUNC_SDC)
+detail_place_EXTRA := $(FUNC_SDC)
+
+define layout_stage
+$(STAMPS)/$(1).sha256: FORCE | $$($(1)_INPUT)
+	$$(call stamp,$$($(1)_INPUT) $$($(1)_EXTRA) flow/$(1).tcl $(FLOW_SETTINGS) tools/flow.mk)
+
+$(BUILD)/$(1).def: $(STAMPS)/$(1).sha256
+	$$(call run,$(1),$$($(1)_TOOL) flow/$(1).tcl)
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# Picture of the placed design
+$(STAMPS)/image.sha256: FORCE | $(PLACED)
+	$(call stamp,$(PLACED) flow/image.tcl $(FLOW_SETTINGS) tools/flow.mk)
+
+$(IMAGE): $(STAMPS)/image.sha256
+	$(call run,image,$(IMAGE_TOOL) flow/image.tcl)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED)
+	$(CHECK_TOOL) scripts/check_floorplan.tcl
+
+# Each case spoils the placed design, names the check that must then fail on
+# its "# expect:" line, and must make the whole check fail
+CHECK_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+check-floorplan-cases: $(PLACED)
+	@test -n "$(CHECK_CASES)" || (echo "no cases in tests/cases"; exit 1)
+	@mkdir -p $(LOGS)
+	@for edit in $(CHECK_CASES); do \
+	    log=$(LOGS)/check_$$(basename $$edit .tcl).log; \
+	    expect=$$(sed -n 's/^# expect: //p' $$edit); \
+	    echo "case $$edit, expects $$expect to fail"; \
+	    if CHECK_EDIT=$$edit $(CHECK_TOOL) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "  the check passed"; exit 1; \
+	    fi; \
+	    grep "^FAIL $$expect:" $$log || (echo "  no FAIL $$expect in $$log"; exit 1); \
+	done
+
+# Netlist of the placed design and its equivalence with the RTL
+PLACED_NETLIST := $(BUILD)/detail_place.v
+$(STAMPS)/netlist.sha256: FORCE | $(PLACED)
+	$(call stamp,$(PLACED) flow/netlist.tcl $(FLOW_SETTINGS) tools/flow.mk)
+
+$(PLACED_NETLIST): $(STAMPS)/netlist.sha256
+	$(call run,netlist,$(NETLIST_TOOL) flow/netlist.tcl)
+
+eqcheck: $(PLACED_NETLIST)
+	$(EQCHECK) $(PLACED_NETLIST) $(BUILD)/synth/stages $(BUILD)/eq
+
+# Sign-off: the function group while working, and the early run on the
+# placed design. Each run gets its own folder, since a run empties it.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+signoff-early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
+
+# Continuous integration, the README's test command
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)
