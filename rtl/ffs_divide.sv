@@ -1,6 +1,7 @@
 // Spectral divider: c = sat16(rnd(-(B M), 21 - e)) per lane, with the
 // exponent e and mantissa M of the reciprocal eigenvalue entry. The product
-// is registered, then negated, rounded, shifted and saturated.
+// is formed from two halves of the mantissa, then negated with the rounding
+// bias added, then shifted and saturated, one register stage each.
 module ffs_divide
   import ffs_pkg::*;
 (
@@ -13,29 +14,38 @@ module ffs_divide
   output logic [LANES-1:0][15:0] quotient
 );
 
-  // stage 1: B M, the shift 21 - e and the rounding bias. The negation's
-  // +1 is folded into the bias, since -(B M) = ~(B M) + 1.
-  logic signed [28:0] product [LANES];
-  logic [4:0]         shift [LANES];
-  logic [29:0]        bias [LANES];
-  logic               product_valid;
+  // stage 1: B M[11:6] and B M[5:0], the shift 21 - e and the bias 2^(20 - e)
+  logic signed [22:0] part_high [LANES];
+  logic signed [22:0] part_low [LANES];
+  logic [4:0]         part_shift [LANES];
+  logic [29:0]        part_bias [LANES];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      product[l] <= 29'($signed(coeff[l])) * 29'($signed({1'b0, entry[l][11:0]}));
-      shift[l] <= 5'd21 - {1'b0, entry[l][15:12]};
-      bias[l] <= (30'd1 << (5'd20 - {1'b0, entry[l][15:12]})) + 30'd1;
+      part_high[l] <= 23'($signed(coeff[l])) * 23'($signed({1'b0, entry[l][11:6]}));
+      part_low[l] <= 23'($signed(coeff[l])) * 23'($signed({1'b0, entry[l][5:0]}));
+      part_shift[l] <= 5'd21 - {1'b0, entry[l][15:12]};
+      part_bias[l] <= 30'd1 << (5'd20 - {1'b0, entry[l][15:12]});
     end
   end
 
-  // stage 2: round half up, shift, saturate
+  // stage 2: 2^(20 - e) - B M, which is the rounding bias plus -(B M)
   logic signed [29:0] rounded [LANES];
+  logic [4:0]         shift [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      rounded[l] <= $signed(part_bias[l]) - (30'(part_high[l]) <<< 6) - 30'(part_low[l]);
+      shift[l] <= part_shift[l];
+    end
+  end
+
+  // stage 3: shift and saturate
   logic signed [29:0] shifted [LANES];
   logic signed [15:0] clamped [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      rounded[l] = ~30'(product[l]) + $signed(bias[l]);
       shifted[l] = rounded[l] >>> shift[l];
       if (shifted[l][29:15] == {15{shifted[l][29]}}) begin
         clamped[l] = shifted[l][15:0];
@@ -53,14 +63,17 @@ module ffs_divide
     end
   end
 
+  // valid, DIV_LATENCY cycles behind the input
+  logic [DIV_LATENCY-1:0] valid_line;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
-      out_valid <= 1'b0;
+      valid_line <= '0;
     end else begin
-      product_valid <= in_valid;
-      out_valid <= product_valid;
+      valid_line <= {valid_line[DIV_LATENCY-2:0], in_valid};
     end
   end
+
+  assign out_valid = valid_line[DIV_LATENCY-1];
 
 endmodule

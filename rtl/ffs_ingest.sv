@@ -86,7 +86,11 @@ module ffs_ingest
 
   logic [16:0]  beat_sum;
   logic         beat_sum_valid;
-  logic [27:0]  total;
+  logic [13:0]  total_low;
+  logic         total_carry;
+  logic [2:0]   total_rise;
+  logic [13:0]  total_high;
+  logic [13:0]  total_top;
   logic [14:0]  mean;
 
   // Frame control
@@ -276,17 +280,32 @@ module ffs_ingest
     end
   end
 
+  // The 28-bit frame total is kept in two halves. The upper half takes the
+  // carry and the upper beat bits of the lower half's last addition one
+  // cycle late, so the mean adds those that are still pending.
   always_ff @(posedge clk) begin
     if (launch_now) begin
-      total <= 28'd0;
-    end else if (beat_sum_valid) begin
-      total <= total + 28'(beat_sum);
+      total_low <= 14'd0;
+      total_carry <= 1'b0;
+      total_rise <= 3'd0;
+      total_high <= 14'd0;
+    end else begin
+      if (beat_sum_valid) begin
+        {total_carry, total_low} <= 15'(total_low) + 15'(beat_sum[13:0]);
+        total_rise <= beat_sum[16:14];
+      end else begin
+        total_carry <= 1'b0;
+        total_rise <= 3'd0;
+      end
+      total_high <= total_top;
     end
   end
 
+  assign total_top = total_high + 14'(total_rise) + 14'(total_carry);
+
   always_ff @(posedge clk) begin
     if (last_final && !eig_frame) begin
-      mean <= total[27:13];
+      mean <= {total_top, total_low[13]};
     end
   end
 

@@ -146,23 +146,26 @@ module ffs_phase
   logic [15:0]        m1_high [4];
   logic signed [15:0] height [4];
   logic signed [23:0] low_product [4];
-  logic [15:0]        scale;
-  logic signed [8:0]  scale_low;
-  logic signed [8:0]  scale_high;
+  logic [15:0]        scale [4];
+  logic signed [8:0]  scale_low [4];
+  logic signed [8:0]  scale_high [4];
 
+  // One copy of the scale per point, so that each copy drives one
+  // multiplier only.
   always_ff @(posedge clk) begin
     if (start) begin
-      scale <= phase_scale;
+      for (int p = 0; p < 4; p++) begin
+        scale[p] <= phase_scale;
+      end
     end
   end
 
-  assign scale_low = signed'({1'b0, scale[7:0]});
-  assign scale_high = signed'({1'b0, scale[15:8]});
-
   always_comb begin
     for (int p = 0; p < 4; p++) begin
+      scale_low[p] = signed'({1'b0, scale[p][7:0]});
+      scale_high[p] = signed'({1'b0, scale[p][15:8]});
       height[p] = head[16*p +: 16];
-      low_product[p] = 24'(height[p]) * 24'(scale_low);
+      low_product[p] = 24'(height[p]) * 24'(scale_low[p]);
     end
   end
 
@@ -180,7 +183,7 @@ module ffs_phase
       m1_last <= pop_beat == 11'd2047;
       for (int p = 0; p < 4; p++) begin
         m1_low[p] <= low_product[p][23:8];
-        m1_high[p] <= 16'(height[p]) * 16'(scale_high);
+        m1_high[p] <= 16'(height[p]) * 16'(scale_high[p]);
       end
     end
   end

@@ -6,7 +6,7 @@ package ffs_pkg;
   localparam int GRID_H = 64;
   localparam int WORD_POINTS = 8;
   localparam int SCAN_CHAINS = 9;
-  localparam int DIV_LATENCY = 2;
+  localparam int DIV_LATENCY = 3;
 
   // register defaults
   localparam logic [3:0] STEPS_DEFAULT = 4'd4;

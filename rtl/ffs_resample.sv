@@ -250,22 +250,21 @@ module ffs_resample
   tgt_latency: assert property (@(posedge clk) disable iff (!rst_n) tgt_rd_valid == read_line[TGT_LATENCY-1]);
   no_stall_in_step_one: assert property (@(posedge clk) disable iff (!rst_n) !(first_step && !pt_ready));
 
-  // E corner points and their differences. The corners come straight from
-  // the bank's read register.
+  // D corner points, straight from the bank's read register
   localparam int READ_STAGE = SIDE_STAGES - 1;
 
   logic signed [15:0] t00 [LANES];
   logic signed [15:0] t10 [LANES];
   logic signed [15:0] t01 [LANES];
   logic signed [15:0] t11 [LANES];
-  logic               e_valid [LANES];
-  logic signed [15:0] e_t00 [LANES];
-  logic signed [16:0] e_dx0 [LANES];
-  logic signed [16:0] e_dy [LANES];
-  logic signed [17:0] e_dxy [LANES];
-  logic [5:0]         e_fx [LANES];
-  logic [5:0]         e_fy [LANES];
-  logic signed [17:0] e_dl [LANES];
+  logic               d_valid [LANES];
+  logic signed [15:0] d_t00 [LANES];
+  logic signed [15:0] d_t10 [LANES];
+  logic signed [15:0] d_t01 [LANES];
+  logic signed [15:0] d_t11 [LANES];
+  logic [5:0]         d_fx [LANES];
+  logic [5:0]         d_fy [LANES];
+  logic signed [17:0] d_dl [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -279,23 +278,57 @@ module ffs_resample
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int l = 0; l < LANES; l++) begin
-        e_valid[l] <= 1'b0;
+        d_valid[l] <= 1'b0;
       end
     end else begin
-      e_valid <= side_valid[READ_STAGE];
+      d_valid <= side_valid[READ_STAGE];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (side_valid[READ_STAGE][l]) begin
-        e_t00[l] <= t00[l];
-        e_dx0[l] <= 17'(t10[l]) - 17'(t00[l]);
-        e_dy[l] <= 17'(t01[l]) - 17'(t00[l]);
-        e_dxy[l] <= 18'(t11[l]) - 18'(t01[l]) - 18'(t10[l]) + 18'(t00[l]);
-        e_fx[l] <= side_fx[READ_STAGE][l];
-        e_fy[l] <= side_fy[READ_STAGE][l];
-        e_dl[l] <= side_dl[READ_STAGE][l];
+        d_t00[l] <= t00[l];
+        d_t10[l] <= t10[l];
+        d_t01[l] <= t01[l];
+        d_t11[l] <= t11[l];
+        d_fx[l] <= side_fx[READ_STAGE][l];
+        d_fy[l] <= side_fy[READ_STAGE][l];
+        d_dl[l] <= side_dl[READ_STAGE][l];
+      end
+    end
+  end
+
+  // E differences of the corner points
+  logic               e_valid [LANES];
+  logic signed [15:0] e_t00 [LANES];
+  logic signed [16:0] e_dx0 [LANES];
+  logic signed [16:0] e_dy [LANES];
+  logic signed [17:0] e_dxy [LANES];
+  logic [5:0]         e_fx [LANES];
+  logic [5:0]         e_fy [LANES];
+  logic signed [17:0] e_dl [LANES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        e_valid[l] <= 1'b0;
+      end
+    end else begin
+      e_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (d_valid[l]) begin
+        e_t00[l] <= d_t00[l];
+        e_dx0[l] <= 17'(d_t10[l]) - 17'(d_t00[l]);
+        e_dy[l] <= 17'(d_t01[l]) - 17'(d_t00[l]);
+        e_dxy[l] <= 18'(d_t11[l]) - 18'(d_t01[l]) - 18'(d_t10[l]) + 18'(d_t00[l]);
+        e_fx[l] <= d_fx[l];
+        e_fy[l] <= d_fy[l];
+        e_dl[l] <= d_dl[l];
       end
     end
   end
@@ -404,8 +437,13 @@ module ffs_resample
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (h_valid[l]) begin
-        word_data[32*pair_slot + 16*l +: 16] <= h_r[l];
+      // Each slot is a constant slice under a compare, because a variable
+      // part-select on the left becomes an out-of-range select in the
+      // elaborated netlist, which the simulator reads as zero.
+      for (int p = 0; p < 4; p++) begin
+        if (h_valid[l] && pair_slot == 2'(p)) begin
+          word_data[32*p + 16*l +: 16] <= h_r[l];
+        end
       end
     end
   end

@@ -562,7 +562,14 @@ module ffs_warp
   always_ff @(posedge clk) begin
     if (p5_item) begin
       for (int l = 0; l < LANES; l++) begin
-        wr_data_q[16*slot[l] +: 16] <= sat16(24'(height[l]) + 24'(update[l]));
+        // Each slot is a constant slice under a compare, because a variable
+        // part-select on the left becomes an out-of-range select in the
+        // elaborated netlist, which the simulator reads as zero.
+        for (int s = 0; s < WORD_POINTS; s++) begin
+          if (slot[l] == 3'(s)) begin
+            wr_data_q[16*s +: 16] <= sat16(24'(height[l]) + 24'(update[l]));
+          end
+        end
       end
     end
   end

@@ -1088,8 +1088,16 @@ module ffs_xform
 
   always_comb begin
     row_full = row_word;
-    row_full[16*{result_slot[0], result_slot[1], 1'b0} +: 16] = result_lane0;
-    row_full[16*{result_slot[0], result_slot[1], 1'b1} +: 16] = result_lane1;
+
+    // Each slot is a constant slice under a compare, because a variable
+    // part-select on the left becomes an out-of-range select in the
+    // elaborated netlist, which the simulator reads as zero.
+    for (int s = 0; s < 4; s++) begin
+      if ({result_slot[0], result_slot[1]} == 2'(s)) begin
+        row_full[32*s +: 16] = result_lane0;
+        row_full[32*s + 16 +: 16] = result_lane1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1113,22 +1121,33 @@ module ffs_xform
     div_entry <= {slot16(eig_word, row_slot(dv_kx + 7'd1)), slot16(eig_word, row_slot(dv_kx))};
   end
 
+  // quotients expected DIV_LATENCY cycles after each divider input
+  logic [DIV_LATENCY-1:0] div_expect;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       div_valid <= 1'b0;
+      div_expect <= '0;
     end else begin
       div_valid <= is_p3 && result_valid;
+      div_expect <= {div_expect[DIV_LATENCY-2:0], div_valid};
     end
   end
 
-  // eigenvalue requests, five cycles ahead of the divider input
+  assert property (@(posedge clk) disable iff (!rst_n) div_out_valid == div_expect[DIV_LATENCY-1]);
+
+  // Eigenvalue requests, five cycles ahead of the divider input. The line
+  // from the chain output spans the four-cycle rotation, so it must change
+  // with the rotation's latency.
+  localparam int ENTRY_DELAY = 6;
+
   logic [6:0]  entry_count;
   logic [6:0]  entry_slot;
   logic [5:0]  entry_block;
   logic [5:0]  entry_block_now;
   logic        entry_seen;
-  logic [4:0]  entry_line_valid;
-  logic [4:0][9:0] entry_line;
+  logic [ENTRY_DELAY-1:0]      entry_line_valid;
+  logic [ENTRY_DELAY-1:0][9:0] entry_line;
   logic [6:0]  entry_kx;
   logic [5:0]  entry_ky;
 
@@ -1139,14 +1158,14 @@ module ffs_xform
     if (chain_valid[0]) begin
       entry_count <= entry_slot + 7'd1;
     end
-    entry_line <= {entry_line[3:0], entry_block_now[0], entry_block_now[5:3], short_index(entry_slot[5:0])};
+    entry_line <= {entry_line[ENTRY_DELAY-2:0], entry_block_now[0], entry_block_now[5:3], short_index(entry_slot[5:0])};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_block <= 6'd0;
       entry_seen <= 1'b0;
-      entry_line_valid <= 5'd0;
+      entry_line_valid <= '0;
       eig_rd_en <= 1'b0;
     end else begin
       if (start) begin
@@ -1156,21 +1175,21 @@ module ffs_xform
         entry_block <= entry_block_now;
         entry_seen <= 1'b1;
       end
-      entry_line_valid <= {entry_line_valid[3:0], is_p3 && chain_valid[0]};
-      eig_rd_en <= entry_line_valid[4];
+      entry_line_valid <= {entry_line_valid[ENTRY_DELAY-2:0], is_p3 && chain_valid[0]};
+      eig_rd_en <= entry_line_valid[ENTRY_DELAY-1];
     end
   end
 
   // column pair c starts at kx = 64 c[0] + 2 c[5:1], and its EIG word
   // needs kx[6:3] only
-  assign entry_kx = {entry_line[4][9:6], 3'd0};
-  assign entry_ky = entry_line[4][5:0];
+  assign entry_kx = {entry_line[ENTRY_DELAY-1][9:6], 3'd0};
+  assign entry_ky = entry_line[ENTRY_DELAY-1][5:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eig_rd_macro <= 2'd0;
       eig_rd_addr <= 8'd0;
-    end else if (entry_line_valid[4]) begin
+    end else if (entry_line_valid[ENTRY_DELAY-1]) begin
       eig_rd_macro <= row_macro(entry_kx, entry_ky);
       eig_rd_addr <= row_addr(entry_kx, entry_ky);
     end
@@ -1201,10 +1220,16 @@ module ffs_xform
   always_comb begin
     col_full_a = col_word_a;
     col_full_b = col_word_b;
-    col_full_a[16*{1'b0, quot_count[0], quot_count[1]} +: 16] = quot_old[15:0];
-    col_full_a[16*{1'b1, quot_count[0], quot_count[1]} +: 16] = div_quotient[0];
-    col_full_b[16*{1'b0, quot_count[0], quot_count[1]} +: 16] = quot_old[31:16];
-    col_full_b[16*{1'b1, quot_count[0], quot_count[1]} +: 16] = div_quotient[1];
+
+    // constant slices, as in the P2 tile above
+    for (int s = 0; s < 4; s++) begin
+      if ({quot_count[0], quot_count[1]} == 2'(s)) begin
+        col_full_a[16*s +: 16] = quot_old[15:0];
+        col_full_a[64 + 16*s +: 16] = div_quotient[0];
+        col_full_b[16*s +: 16] = quot_old[31:16];
+        col_full_b[64 + 16*s +: 16] = div_quotient[1];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

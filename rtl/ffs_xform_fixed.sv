@@ -23,6 +23,15 @@ module ffs_xform_fixed (
   output logic signed [23:0] out_im
 );
 
+  // local copies of the mode, which changes only between passes
+  logic mode_long;
+  logic mode_inverse;
+
+  always_ff @(posedge clk) begin
+    mode_long <= long_mode;
+    mode_inverse <= inverse;
+  end
+
   // turn index: the two position bits below the paired bit
   logic [1:0] turn;
   logic signed [25:0] wide_re;
@@ -33,11 +42,11 @@ module ffs_xform_fixed (
   logic signed [25:0] u_im;
   logic               scaled;
 
-  assign turn = {in_idx[5] ^ long_mode, long_mode ? in_idx[6] : in_idx[0]};
+  assign turn = {in_idx[5] ^ mode_long, mode_long ? in_idx[6] : in_idx[0]};
   assign wide_re = 26'(in_re);
   assign wide_im = 26'(in_im);
-  assign dir_re = inverse ? wide_re : -wide_re;
-  assign dir_im = inverse ? wide_im : -wide_im;
+  assign dir_re = mode_inverse ? wide_re : -wide_re;
+  assign dir_im = mode_inverse ? wide_im : -wide_im;
 
   // (u_re, u_im) times 11585 or 16384 gives p w
   always_comb begin
@@ -79,26 +88,33 @@ module ffs_xform_fixed (
     a_scaled <= scaled;
   end
 
-  // stage B: 11585 = 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1, in two halves,
-  // the upper one kept in units of 2^10
+  // stage B: 11585 a = (10 a + a) 2^10 + 320 a + a, where 10 a and 320 a are
+  // sums of two and stage C adds the two copies of a. The upper part is in
+  // units of 2^10, and 16384 a is 16 a there.
   logic signed [30:0] b_re_hi;
   logic signed [40:0] b_re_lo;
+  logic signed [25:0] b_re_one;
   logic signed [30:0] b_im_hi;
   logic signed [40:0] b_im_lo;
+  logic signed [25:0] b_im_one;
   logic               b_valid;
   logic               b_start;
 
   always_ff @(posedge clk) begin
     if (a_scaled) begin
-      b_re_hi <= (31'(a_re) <<< 3) + (31'(a_re) <<< 1) + 31'(a_re);
-      b_re_lo <= (41'(a_re) <<< 8) + (41'(a_re) <<< 6) + 41'(a_re);
-      b_im_hi <= (31'(a_im) <<< 3) + (31'(a_im) <<< 1) + 31'(a_im);
-      b_im_lo <= (41'(a_im) <<< 8) + (41'(a_im) <<< 6) + 41'(a_im);
+      b_re_hi <= (31'(a_re) <<< 3) + (31'(a_re) <<< 1);
+      b_re_lo <= (41'(a_re) <<< 8) + (41'(a_re) <<< 6);
+      b_re_one <= a_re;
+      b_im_hi <= (31'(a_im) <<< 3) + (31'(a_im) <<< 1);
+      b_im_lo <= (41'(a_im) <<< 8) + (41'(a_im) <<< 6);
+      b_im_one <= a_im;
     end else begin
       b_re_hi <= 31'(a_re) <<< 4;
       b_re_lo <= 41'sd0;
+      b_re_one <= 26'sd0;
       b_im_hi <= 31'(a_im) <<< 4;
       b_im_lo <= 41'sd0;
+      b_im_one <= 26'sd0;
     end
   end
 
@@ -106,8 +122,8 @@ module ffs_xform_fixed (
   logic signed [40:0] prod_re;
   logic signed [40:0] prod_im;
 
-  assign prod_re = (41'(b_re_hi) <<< 10) + b_re_lo + 41'sd16384;
-  assign prod_im = (41'(b_im_hi) <<< 10) + b_im_lo + 41'sd16384;
+  assign prod_re = (41'(b_re_hi) <<< 10) + (41'(b_re_one) <<< 10) + b_re_lo + 41'(b_re_one) + 41'sd16384;
+  assign prod_im = (41'(b_im_hi) <<< 10) + (41'(b_im_one) <<< 10) + b_im_lo + 41'(b_im_one) + 41'sd16384;
 
   // bits dropped by the rounding and the turn index
   logic unused_bits;

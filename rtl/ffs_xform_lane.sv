@@ -33,6 +33,12 @@ module ffs_xform_lane #(
   if (SHORTEN) begin : g_shorten
     logic [47:0] data_short;
     logic [47:0] data_long;
+    logic        mode_short;
+
+    // local copy of the mode, which changes only between passes
+    always_ff @(posedge clk) begin
+      mode_short <= short_mode;
+    end
 
     ffs_xform_delay #(.WIDTH(48), .DEPTH(DEPTH - 1)) u_short (
       .clk (clk),
@@ -46,9 +52,9 @@ module ffs_xform_lane #(
       .q   (data_long)
     );
 
-    assign out_valid = short_mode ? valid_line[DEPTH-2] : valid_line[DEPTH-1];
-    assign out_start = short_mode ? start_line[DEPTH-2] : start_line[DEPTH-1];
-    assign {out_re, out_im} = short_mode ? data_short : data_long;
+    assign out_valid = mode_short ? valid_line[DEPTH-2] : valid_line[DEPTH-1];
+    assign out_start = mode_short ? start_line[DEPTH-2] : start_line[DEPTH-1];
+    assign {out_re, out_im} = mode_short ? data_short : data_long;
   end else begin : g_fixed
     logic [47:0] data;
     logic        unused_mode;

@@ -1,7 +1,8 @@
 // Makhoul rotation of one lane, by CQ'[k] and SQ'[k]. Before an inverse
 // transform it forms V[k] from X[k] and X[N-k]; after a forward transform it
 // forms X[k] from Z[k]. Four 16-bit products serve both, the 24-bit Z being
-// split into its upper 16 bits and its lower byte.
+// split into its upper 16 bits and its lower byte. Each product is formed
+// from the two bytes of the table value, one register stage apart.
 module ffs_xform_rotate (
   input  logic               clk,
   input  logic               rst_n,
@@ -22,6 +23,13 @@ module ffs_xform_rotate (
   output logic signed [23:0] out_re,
   output logic signed [23:0] out_im
 );
+
+  // local copy of the mode, which changes only between passes
+  logic mode_forward;
+
+  always_ff @(posedge clk) begin
+    mode_forward <= forward;
+  end
 
   // CQ[k] and SQ[k] = CQ[128 - k]
   logic [14:0] cos_value;
@@ -53,8 +61,8 @@ module ffs_xform_rotate (
   always_ff @(posedge clk) begin
     a_y1 <= cos_value;
     a_y2 <= sin_value;
-    a_forward <= forward;
-    if (forward) begin
+    a_forward <= mode_forward;
+    if (mode_forward) begin
       a_x1 <= 17'($signed(in_re[23:8]));
       a_x2 <= 17'($signed(in_im[23:8]));
       a_x3 <= {9'd0, in_re[7:0]};
@@ -71,24 +79,49 @@ module ffs_xform_rotate (
     end
   end
 
-  // stage B: products
-  logic signed [31:0] b_m1;
-  logic signed [31:0] b_m2;
-  logic signed [31:0] b_m3;
-  logic signed [31:0] b_m4;
+  // stage B: byte products
+  logic signed [23:0] b_m1_high;
+  logic signed [24:0] b_m1_low;
+  logic signed [23:0] b_m2_high;
+  logic signed [24:0] b_m2_low;
+  logic signed [23:0] b_m3_high;
+  logic signed [24:0] b_m3_low;
+  logic signed [23:0] b_m4_high;
+  logic signed [24:0] b_m4_low;
   logic               b_forward;
   logic               b_valid;
   logic               b_start;
 
   always_ff @(posedge clk) begin
-    b_m1 <= 32'(a_x1) * 32'($signed({1'b0, a_y1}));
-    b_m2 <= 32'(a_x2) * 32'($signed({1'b0, a_y2}));
-    b_m3 <= 32'(a_x3) * 32'($signed({1'b0, a_y3}));
-    b_m4 <= 32'(a_x4) * 32'($signed({1'b0, a_y4}));
+    b_m1_high <= 24'(a_x1) * 24'($signed({1'b0, a_y1[14:8]}));
+    b_m1_low <= 25'(a_x1) * 25'($signed({1'b0, a_y1[7:0]}));
+    b_m2_high <= 24'(a_x2) * 24'($signed({1'b0, a_y2[14:8]}));
+    b_m2_low <= 25'(a_x2) * 25'($signed({1'b0, a_y2[7:0]}));
+    b_m3_high <= 24'(a_x3) * 24'($signed({1'b0, a_y3[14:8]}));
+    b_m3_low <= 25'(a_x3) * 25'($signed({1'b0, a_y3[7:0]}));
+    b_m4_high <= 24'(a_x4) * 24'($signed({1'b0, a_y4[14:8]}));
+    b_m4_low <= 25'(a_x4) * 25'($signed({1'b0, a_y4[7:0]}));
     b_forward <= a_forward;
   end
 
-  // stage C: sat16(rnd(Z.re C + Z.im S, 21)), or rnd(P C + Q S, 7) and
+  // stage C: products
+  logic signed [31:0] c_m1;
+  logic signed [31:0] c_m2;
+  logic signed [31:0] c_m3;
+  logic signed [31:0] c_m4;
+  logic               c_forward;
+  logic               c_valid;
+  logic               c_start;
+
+  always_ff @(posedge clk) begin
+    c_m1 <= (32'(b_m1_high) <<< 8) + 32'(b_m1_low);
+    c_m2 <= (32'(b_m2_high) <<< 8) + 32'(b_m2_low);
+    c_m3 <= (32'(b_m3_high) <<< 8) + 32'(b_m3_low);
+    c_m4 <= (32'(b_m4_high) <<< 8) + 32'(b_m4_low);
+    c_forward <= b_forward;
+  end
+
+  // stage D: sat16(rnd(Z.re C + Z.im S, 21)), or rnd(P C + Q S, 7) and
   // rnd(P S - Q C, 7)
   logic signed [41:0] fwd_sum;
   logic signed [20:0] fwd_rounded;
@@ -96,10 +129,10 @@ module ffs_xform_rotate (
   logic signed [32:0] inv_re;
   logic signed [32:0] inv_im;
 
-  assign fwd_sum = ((42'(b_m1) + 42'(b_m2)) <<< 8) + 42'(b_m3) + 42'(b_m4) + 42'sd1048576;
+  assign fwd_sum = ((42'(c_m1) + 42'(c_m2)) <<< 8) + 42'(c_m3) + 42'(c_m4) + 42'sd1048576;
   assign fwd_rounded = fwd_sum[41:21];
-  assign inv_re = 33'(b_m1) + 33'(b_m2) + 33'sd64;
-  assign inv_im = 33'(b_m3) - 33'(b_m4) + 33'sd64;
+  assign inv_re = 33'(c_m1) + 33'(c_m2) + 33'sd64;
+  assign inv_im = 33'(c_m3) - 33'(c_m4) + 33'sd64;
 
   // bits dropped by the rounding
   logic unused_bits;
@@ -117,7 +150,7 @@ module ffs_xform_rotate (
   end
 
   always_ff @(posedge clk) begin
-    if (b_forward) begin
+    if (c_forward) begin
       out_re <= 24'(fwd_value);
       out_im <= 24'sd0;
     end else begin
@@ -132,6 +165,8 @@ module ffs_xform_rotate (
       a_start <= 1'b0;
       b_valid <= 1'b0;
       b_start <= 1'b0;
+      c_valid <= 1'b0;
+      c_start <= 1'b0;
       out_valid <= 1'b0;
       out_start <= 1'b0;
     end else begin
@@ -139,8 +174,10 @@ module ffs_xform_rotate (
       a_start <= in_valid && in_start;
       b_valid <= a_valid;
       b_start <= a_start;
-      out_valid <= b_valid;
-      out_start <= b_start;
+      c_valid <= b_valid;
+      c_start <= b_start;
+      out_valid <= c_valid;
+      out_start <= c_start;
     end
   end
 

@@ -31,22 +31,32 @@ module ffs_xform_round #(
   logic signed [25:0] u_im;
   logic signed [25:0] sum_re;
   logic signed [25:0] sum_im;
+  logic               mode_inverse;
 
   if (QUARTER) begin : g_quarter
-    assign turn = in_diff && (long_mode ? in_idx[6] : in_idx[0]);
+    // local copies of the mode, which changes only between passes
+    logic mode_long;
+
+    always_ff @(posedge clk) begin
+      mode_long <= long_mode;
+      mode_inverse <= inverse;
+    end
+
+    assign turn = in_diff && (mode_long ? in_idx[6] : in_idx[0]);
   end else begin : g_unit
     // the last stage has turn 0 only
     logic unused_mode;
 
     assign turn = 1'b0;
+    assign mode_inverse = inverse;
     assign unused_mode = ^{in_diff, long_mode};
   end
 
   // w = (0, dir 16384) gives (-dir p.im, dir p.re)
   always_comb begin
     if (turn) begin
-      u_re = inverse ? -26'(in_im) : 26'(in_im);
-      u_im = inverse ? 26'(in_re) : -26'(in_re);
+      u_re = mode_inverse ? -26'(in_im) : 26'(in_im);
+      u_im = mode_inverse ? 26'(in_re) : -26'(in_re);
     end else begin
       u_re = 26'(in_re);
       u_im = 26'(in_im);

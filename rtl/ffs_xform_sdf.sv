@@ -2,8 +2,9 @@
 // butterfly and the slot counters. An element that arrives first waits in
 // the delay for its partner. The sum or difference that belongs to the first
 // slot leaves at once, the other goes back into the delay and leaves DEPTH
-// cycles later, so the output stream is the input stream delayed by DEPTH.
-// Twiddle factors are applied by the unit behind it.
+// cycles later, so the output stream is the input stream delayed by DEPTH,
+// plus one cycle in the output register. Twiddle factors are applied by the
+// unit behind it.
 module ffs_xform_sdf #(
   parameter int DEPTH = 2,
   parameter bit LAST = 0
@@ -32,6 +33,25 @@ module ffs_xform_sdf #(
 
   localparam int BIT = $clog2(DEPTH);
 
+  // Local copies of the pass mode, a cycle behind the engine's, keep its
+  // fan-out inside the unit. The mode changes only between passes, while no
+  // sample is in flight. The last unit's variant is a constant and needs no
+  // copy.
+  logic mode_long;
+  logic mode_variant;
+
+  always_ff @(posedge clk) begin
+    mode_long <= long_mode;
+  end
+
+  if (LAST) begin : g_fixed_variant
+    assign mode_variant = variant;
+  end else begin : g_copy_variant
+    always_ff @(posedge clk) begin
+      mode_variant <= variant;
+    end
+  end
+
   // slot counters
   logic [6:0] in_count;
   logic [6:0] in_idx;
@@ -44,22 +64,23 @@ module ffs_xform_sdf #(
   logic       out_half;
   logic [6:0] out_last;
   logic [6:0] depth_less;
+  logic       next_valid;
+  logic [6:0] next_idx;
 
   assign in_idx = in_start ? 7'd0 : in_count;
   assign hit = pend_on && pend == 7'd0;
-  assign out_valid = hit || out_run;
-  assign out_start = hit;
-  assign out_idx = hit ? 7'd0 : out_count;
-  assign out_last = long_mode ? 7'd127 : 7'd63;
+  assign next_valid = hit || out_run;
+  assign next_idx = hit ? 7'd0 : out_count;
+  assign out_last = mode_long ? 7'd127 : 7'd63;
 
   // The last unit is a delay of 64 for transforms of 128 and of 1 otherwise.
   if (LAST) begin : g_last_bits
-    assign in_half = long_mode ? in_idx[6] : in_idx[0];
-    assign out_half = long_mode ? out_idx[6] : out_idx[0];
-    assign depth_less = long_mode ? 7'd63 : 7'd0;
+    assign in_half = mode_long ? in_idx[6] : in_idx[0];
+    assign out_half = mode_long ? next_idx[6] : next_idx[0];
+    assign depth_less = mode_long ? 7'd63 : 7'd0;
   end else begin : g_fixed_bits
     assign in_half = in_idx[BIT];
-    assign out_half = out_idx[BIT];
+    assign out_half = next_idx[BIT];
     assign depth_less = 7'(DEPTH - 1);
   end
 
@@ -121,7 +142,7 @@ module ffs_xform_sdf #(
       .q   (tail)
     );
 
-    assign head_re = long_mode ? tail : first[49:25];
+    assign head_re = mode_long ? tail : first[49:25];
     assign head_im = first[24:0];
   end else begin : g_delay
     logic [49:0] head;
@@ -150,10 +171,10 @@ module ffs_xform_sdf #(
 
   assign wide_re = 25'(in_re);
   assign wide_im = 25'(in_im);
-  assign a_re = variant ? wide_re : head_re;
-  assign a_im = variant ? wide_im : head_im;
-  assign b_re = variant ? head_re : wide_re;
-  assign b_im = variant ? head_im : wide_im;
+  assign a_re = mode_variant ? wide_re : head_re;
+  assign a_im = mode_variant ? wide_im : head_im;
+  assign b_re = mode_variant ? head_re : wide_re;
+  assign b_im = mode_variant ? head_im : wide_im;
   assign sum_re = a_re + b_re;
   assign sum_im = a_im + b_im;
   assign dif_re = a_re - b_re;
@@ -161,8 +182,8 @@ module ffs_xform_sdf #(
 
   always_comb begin
     if (in_valid && in_half) begin
-      push_re = variant ? sum_re : dif_re;
-      push_im = variant ? sum_im : dif_im;
+      push_re = mode_variant ? sum_re : dif_re;
+      push_im = mode_variant ? sum_im : dif_im;
     end else begin
       push_re = wide_re;
       push_im = wide_im;
@@ -171,19 +192,38 @@ module ffs_xform_sdf #(
 
   // output slot: a first-half slot takes the fresh result, a second-half
   // slot the one that waited in the delay
-  assign out_diff = out_half ^ variant;
+  logic signed [24:0] next_re;
+  logic signed [24:0] next_im;
 
   always_comb begin
     if (out_half) begin
-      out_re = head_re;
-      out_im = head_im;
-    end else if (variant) begin
-      out_re = dif_re;
-      out_im = dif_im;
+      next_re = head_re;
+      next_im = head_im;
+    end else if (mode_variant) begin
+      next_re = dif_re;
+      next_im = dif_im;
     end else begin
-      out_re = sum_re;
-      out_im = sum_im;
+      next_re = sum_re;
+      next_im = sum_im;
     end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_start <= 1'b0;
+    end else begin
+      out_valid <= next_valid;
+      out_start <= hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_idx <= next_idx;
+    out_diff <= out_half ^ mode_variant;
+    out_re <= next_re;
+    out_im <= next_im;
   end
 
 endmodule

@@ -2,7 +2,8 @@
 // offset by the stage's delay, so in every cycle at most one of them carries
 // a difference that needs the twiddle factor and the other carries a sum
 // that is only rounded. The complex product is split at the twiddle's byte
-// boundary over two register stages.
+// boundary: the eight byte products, their pair sums and the rounded sum
+// take a register stage each.
 module ffs_xform_share #(
   parameter int UNIT = 1
 ) (
@@ -28,6 +29,15 @@ module ffs_xform_share #(
   output logic signed [23:0] out_im [2]
 );
 
+  // local copies of the mode, which changes only between passes
+  logic mode_long;
+  logic mode_inverse;
+
+  always_ff @(posedge clk) begin
+    mode_long <= long_mode;
+    mode_inverse <= inverse;
+  end
+
   // lane routing
   logic mul_lane;
   logic byp_lane;
@@ -48,7 +58,7 @@ module ffs_xform_share #(
   logic signed [15:0] w_im;
 
   assign idx = in_idx[mul_lane];
-  assign pos = {{idx[1], idx[2], idx[3], idx[4], idx[5]} ^ {5{long_mode}}, long_mode ? idx[6] : idx[0]};
+  assign pos = {{idx[1], idx[2], idx[3], idx[4], idx[5]} ^ {5{mode_long}}, mode_long ? idx[6] : idx[0]};
   assign turn = 6'(pos << UNIT);
   assign quarter = {turn, 2'b00};
 
@@ -79,7 +89,7 @@ module ffs_xform_share #(
     end else begin
       w_re = -16'(cos_value);
     end
-    w_im = inverse ? 16'(sin_value) : -16'(sin_value);
+    w_im = mode_inverse ? 16'(sin_value) : -16'(sin_value);
   end
 
   // stage A: operands
@@ -110,10 +120,14 @@ module ffs_xform_share #(
   logic signed [7:0]  wre_hi;
   logic signed [8:0]  wim_lo;
   logic signed [7:0]  wim_hi;
-  logic signed [34:0] b_re_lo;
-  logic signed [33:0] b_re_hi;
-  logic signed [34:0] b_im_lo;
-  logic signed [33:0] b_im_hi;
+  logic signed [33:0] b_rr_lo;
+  logic signed [33:0] b_ii_lo;
+  logic signed [33:0] b_ri_lo;
+  logic signed [33:0] b_ir_lo;
+  logic signed [32:0] b_rr_hi;
+  logic signed [32:0] b_ii_hi;
+  logic signed [32:0] b_ri_hi;
+  logic signed [32:0] b_ir_hi;
   logic signed [24:0] b_bre;
   logic signed [24:0] b_bim;
   logic               b_valid [2];
@@ -126,10 +140,14 @@ module ffs_xform_share #(
   assign wim_hi = a_wim[15:8];
 
   always_ff @(posedge clk) begin
-    b_re_lo <= 35'(a_pre) * 35'(wre_lo) - 35'(a_pim) * 35'(wim_lo);
-    b_re_hi <= 34'(a_pre) * 34'(wre_hi) - 34'(a_pim) * 34'(wim_hi);
-    b_im_lo <= 35'(a_pre) * 35'(wim_lo) + 35'(a_pim) * 35'(wre_lo);
-    b_im_hi <= 34'(a_pre) * 34'(wim_hi) + 34'(a_pim) * 34'(wre_hi);
+    b_rr_lo <= 34'(a_pre) * 34'(wre_lo);
+    b_ii_lo <= 34'(a_pim) * 34'(wim_lo);
+    b_ri_lo <= 34'(a_pre) * 34'(wim_lo);
+    b_ir_lo <= 34'(a_pim) * 34'(wre_lo);
+    b_rr_hi <= 33'(a_pre) * 33'(wre_hi);
+    b_ii_hi <= 33'(a_pim) * 33'(wim_hi);
+    b_ri_hi <= 33'(a_pre) * 33'(wim_hi);
+    b_ir_hi <= 33'(a_pim) * 33'(wre_hi);
     b_bre <= a_bre;
     b_bim <= a_bim;
     for (int l = 0; l < 2; l++) begin
@@ -137,7 +155,30 @@ module ffs_xform_share #(
     end
   end
 
-  // stage C: rnd(p w, 15) or rnd(v, 1)
+  // stage C: pair sums, p.re w.re - p.im w.im and p.re w.im + p.im w.re
+  logic signed [34:0] c_re_lo;
+  logic signed [33:0] c_re_hi;
+  logic signed [34:0] c_im_lo;
+  logic signed [33:0] c_im_hi;
+  logic signed [24:0] c_bre;
+  logic signed [24:0] c_bim;
+  logic               c_valid [2];
+  logic               c_start [2];
+  logic               c_diff [2];
+
+  always_ff @(posedge clk) begin
+    c_re_lo <= 35'(b_rr_lo) - 35'(b_ii_lo);
+    c_re_hi <= 34'(b_rr_hi) - 34'(b_ii_hi);
+    c_im_lo <= 35'(b_ri_lo) + 35'(b_ir_lo);
+    c_im_hi <= 34'(b_ri_hi) + 34'(b_ir_hi);
+    c_bre <= b_bre;
+    c_bim <= b_bim;
+    for (int l = 0; l < 2; l++) begin
+      c_diff[l] <= b_diff[l];
+    end
+  end
+
+  // stage D: rnd(p w, 15) or rnd(v, 1)
   logic signed [41:0] prod_re;
   logic signed [41:0] prod_im;
   logic signed [23:0] mul_re;
@@ -147,12 +188,12 @@ module ffs_xform_share #(
   logic signed [23:0] byp_re;
   logic signed [23:0] byp_im;
 
-  assign prod_re = (42'(b_re_hi) <<< 8) + 42'(b_re_lo) + 42'sd16384;
-  assign prod_im = (42'(b_im_hi) <<< 8) + 42'(b_im_lo) + 42'sd16384;
+  assign prod_re = (42'(c_re_hi) <<< 8) + 42'(c_re_lo) + 42'sd16384;
+  assign prod_im = (42'(c_im_hi) <<< 8) + 42'(c_im_lo) + 42'sd16384;
   assign mul_re = prod_re[38:15];
   assign mul_im = prod_im[38:15];
-  assign byp_sum_re = 26'(b_bre) + 26'sd1;
-  assign byp_sum_im = 26'(b_bim) + 26'sd1;
+  assign byp_sum_re = 26'(c_bre) + 26'sd1;
+  assign byp_sum_im = 26'(c_bim) + 26'sd1;
   assign byp_re = byp_sum_re[24:1];
   assign byp_im = byp_sum_im[24:1];
 
@@ -163,8 +204,8 @@ module ffs_xform_share #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      out_re[l] <= b_diff[l] ? mul_re : byp_re;
-      out_im[l] <= b_diff[l] ? mul_im : byp_im;
+      out_re[l] <= c_diff[l] ? mul_re : byp_re;
+      out_im[l] <= c_diff[l] ? mul_im : byp_im;
     end
   end
 
@@ -176,6 +217,8 @@ module ffs_xform_share #(
         a_start[l] <= 1'b0;
         b_valid[l] <= 1'b0;
         b_start[l] <= 1'b0;
+        c_valid[l] <= 1'b0;
+        c_start[l] <= 1'b0;
         out_valid[l] <= 1'b0;
         out_start[l] <= 1'b0;
       end
@@ -185,8 +228,10 @@ module ffs_xform_share #(
         a_start[l] <= in_valid[l] && in_start[l];
         b_valid[l] <= a_valid[l];
         b_start[l] <= a_start[l];
-        out_valid[l] <= b_valid[l];
-        out_start[l] <= b_start[l];
+        c_valid[l] <= b_valid[l];
+        c_start[l] <= b_start[l];
+        out_valid[l] <= c_valid[l];
+        out_start[l] <= c_start[l];
       end
     end
   end
@@ -197,7 +242,7 @@ module ffs_xform_share #(
 
   // Components stay within 24 signed bits.
   assert property (@(posedge clk) disable iff (!rst_n)
-    !((b_valid[0] && b_diff[0]) || (b_valid[1] && b_diff[1])) ||
+    !((c_valid[0] && c_diff[0]) || (c_valid[1] && c_diff[1])) ||
     ((prod_re[41:38] == {4{prod_re[38]}}) && (prod_im[41:38] == {4{prod_im[38]}})));
 
 endmodule

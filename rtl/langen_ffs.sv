@@ -34,7 +34,9 @@ module langen_ffs
 
   // Resets
   logic core_rst_n;
+  logic core_rst_fast_n;
   logic ring_rst_n;
+  logic ring_rst_fast_n;
 
   // Gated clocks
   logic ingest_clk;
@@ -195,67 +197,70 @@ module langen_ffs
   logic         phase_valid;
   logic         phase_first;
 
-  // Reset synchronizers
+  // Reset synchronizers. The port gates and clock-gate forcing take each
+  // synchronizer's copy output, which has no other load.
   ffs_reset_sync u_rst_core (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (core_rst_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .rst_out_n  (core_rst_n),
+    .rst_copy_n (core_rst_fast_n)
   );
 
   ffs_reset_sync u_rst_ring (
-    .clk       (ring_clk),
-    .rst_in_n  (rst_ring_n),
-    .rst_out_n (ring_rst_n)
+    .clk        (ring_clk),
+    .rst_in_n   (rst_ring_n),
+    .rst_out_n  (ring_rst_n),
+    .rst_copy_n (ring_rst_fast_n)
   );
 
   // Clock gates, open during reset and scan shift
   ffs_clock_gate u_cg_ingest (
     .clk         (clk),
-    .enable      (cg_ingest | ~core_rst_n),
+    .enable      (cg_ingest | ~core_rst_fast_n),
     .test_enable (scan_en),
     .gclk        (ingest_clk)
   );
 
   ffs_clock_gate u_cg_warp (
     .clk         (clk),
-    .enable      (cg_warp | ~core_rst_n),
+    .enable      (cg_warp | ~core_rst_fast_n),
     .test_enable (scan_en),
     .gclk        (warp_clk)
   );
 
   ffs_clock_gate u_cg_resample (
     .clk         (clk),
-    .enable      (cg_resample | ~core_rst_n),
+    .enable      (cg_resample | ~core_rst_fast_n),
     .test_enable (scan_en),
     .gclk        (resample_clk)
   );
 
   ffs_clock_gate u_cg_xform (
     .clk         (clk),
-    .enable      (cg_xform | ~core_rst_n),
+    .enable      (cg_xform | ~core_rst_fast_n),
     .test_enable (scan_en),
     .gclk        (xform_clk)
   );
 
   ffs_clock_gate u_cg_divide (
     .clk         (clk),
-    .enable      (cg_divide | ~core_rst_n),
+    .enable      (cg_divide | ~core_rst_fast_n),
     .test_enable (scan_en),
     .gclk        (divide_clk)
   );
 
   ffs_clock_gate u_cg_phase (
     .clk         (clk),
-    .enable      (cg_phase | ~core_rst_n),
+    .enable      (cg_phase | ~core_rst_fast_n),
     .test_enable (scan_en),
     .gclk        (phase_clk)
   );
 
   // Port outputs fall as soon as their domain's reset asserts
-  assign tgt_ready = ingest_ready & core_rst_n;
-  assign phs_valid = phase_valid & core_rst_n;
-  assign phs_first = phase_first & core_rst_n;
-  assign ring_out = ring_shift_out & ring_rst_n;
+  assign tgt_ready = ingest_ready & core_rst_fast_n;
+  assign phs_valid = phase_valid & core_rst_fast_n;
+  assign phs_first = phase_first & core_rst_fast_n;
+  assign ring_out = ring_shift_out & ring_rst_fast_n;
 
   // Scan chains are stitched after synthesis
   logic unused_scan;
