@@ -335,38 +335,9 @@ def write_hex(path, words, digits):
             out.write(f"{int(word):0{digits}x}\n")
 
 
-def write_cases(outdir):
-    """Frames, eigenvalue grid and expected phase for the testbench runs."""
-    import os
-    os.makedirs(outdir, exist_ok=True)
-    eig = eig_grid()
-    write_hex(f"{outdir}/eig.hex", grid_to_frame(eig), 16)
-    cases = {
-        "smooth": (smooth_target(), DEFAULT_STEPS, DEFAULT_DISP_SCALE, DEFAULT_PHASE_SCALE),
-        "random": (random_target(11), DEFAULT_STEPS, 0x0800, 0x0300),
-        "stripes": (stripe_target(5), DEFAULT_STEPS, 0xF000, 0x0100),
-        "steps1": (random_target(12, 100, 9000), 1, 0x1000, 0x0200),
-        "steps15": (smooth_target(0.8), 15, 0x1800, 0x0100),
-        "dark": (random_target(13, 0, 3), DEFAULT_STEPS, 0x0080, 0x0100),
-    }
-    summary = []
-    for name, (lum, steps, disp, phase_scale) in cases.items():
-        phase, height, stalls = solve(log_density(lum), eig, steps, disp, phase_scale)
-        write_hex(f"{outdir}/{name}_in.hex", grid_to_frame(lum), 16)
-        write_hex(f"{outdir}/{name}_out.hex", grid_to_frame(phase), 16)
-        summary.append(f"{name} steps={steps} disp_scale=0x{disp:04x} phase_scale=0x{phase_scale:04x} "
-                       f"stalls={','.join(map(str, stalls))}")
-    with open(f"{outdir}/cases.txt", "w") as out:
-        out.write("# Written by model/ffs_model.py cases; do not edit.\n")
-        out.write("\n".join(summary) + "\n")
-    return summary
-
-
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
-    cases = sub.add_parser("cases", help="write the testbench's case files")
-    cases.add_argument("outdir")
     eig = sub.add_parser("eig", help="write the eigenvalue grid as 2,048 beats")
     eig.add_argument("path")
     run = sub.add_parser("solve", help="solve one frame of beats and print the phase beats")
@@ -375,10 +346,7 @@ def main(argv):
     run.add_argument("--disp-scale", type=lambda v: int(v, 0), default=DEFAULT_DISP_SCALE)
     run.add_argument("--phase-scale", type=lambda v: int(v, 0), default=DEFAULT_PHASE_SCALE)
     args = parser.parse_args(argv)
-    if args.command == "cases":
-        for line in write_cases(args.outdir):
-            print(line)
-    elif args.command == "eig":
+    if args.command == "eig":
         write_hex(args.path, grid_to_frame(eig_grid()), 16)
     elif args.command == "solve":
         beats = [int(line, 16) for line in open(args.frame) if line.strip()]
