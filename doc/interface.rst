@@ -138,6 +138,9 @@ exchange that a frame's ``tgt_first`` started.
 
 The ring's status word is therefore the core's status as of the last exchange,
 refreshed within about 100 ``clk`` cycles of any change, and ``err_ring`` live.
+A frame that is already stored when the previous output ends starts its solve
+at once, with the copy taken before that; a ring write reaches a solve only if
+its exchange has completed before the solve starts.
 
 Resets
 ------
@@ -153,10 +156,14 @@ exchange when it ends, so it fetches the ring's current configuration.
 and stay low until the core is out of reset. The output frame that was cut is
 not resumed, and the next output frame starts with ``phs_first``.
 
-A ring reset alone returns the configuration to its defaults and clears
-``err_ring``. ``ring_out`` falls at once. A running solve finishes with the
-copy it took, and the next exchange fetches the defaults. An exchange cut by
-either reset is started again by the core.
+A ring reset alone returns the configuration to its defaults, clears
+``err_ring`` and clears the ring's copy of the core status. ``ring_out`` falls
+at once. The core sees the ring leave reset through a synchronizer and starts
+an exchange, so the status word is right again within about 100 ``clk``
+cycles and the core's latest copy holds the defaults. A running solve finishes
+with the copy it took. An exchange cut by either reset is started again by
+the core. A ring frame that a ring reset cuts is dropped without setting
+``err_ring``, because the reset clears the frame count and the flag.
 
 No port takes a transfer while the logic behind it is in reset, and a transfer
 attempted in the first cycle after ``rst_n`` rises is not taken.

@@ -115,15 +115,26 @@ module ffs_ring
     end
   end
 
-  // Frozen copy and status snapshot. Neither is reset: a ring reset must not
-  // change a copy that the core may be reading, and the snapshot stays the
-  // core's last status until the next exchange.
+  // Frozen copy, not reset: a ring reset must not change a copy that the
+  // core may be reading.
   always_ff @(posedge ring_clk) begin
     if (capture) begin
       copy_steps <= steps;
       copy_eig_load <= eig_load;
       copy_disp_scale <= disp_scale;
       copy_phase_scale <= phase_scale;
+    end
+  end
+
+  // Status snapshot, cleared by a ring reset until the core's next exchange
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      snap_busy <= 1'b0;
+      snap_eig_valid <= 1'b0;
+      snap_err_restart <= 1'b0;
+      snap_err_no_eig <= 1'b0;
+      snap_frame_count <= 16'd0;
+    end else if (capture) begin
       snap_busy <= status_busy;
       snap_eig_valid <= status_eig_valid;
       snap_err_restart <= status_err_restart;

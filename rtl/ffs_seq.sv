@@ -76,6 +76,7 @@ module ffs_seq
   // configuration and status handshake with the ring
   output logic        cfg_req,
   input  logic        cfg_ack,
+  input  logic        ring_up,
   input  logic [3:0]  copy_steps,
   input  logic        copy_eig_load,
   input  logic [15:0] copy_disp_scale,
@@ -116,6 +117,8 @@ module ffs_seq
   logic        guard_done;
   logic        ack_sync;
   logic        pending_init;
+  logic        ring_up_q;
+  logic        ring_restart;
   logic        pending_frame;
   logic        frame_exchange;
   logic        status_changed;
@@ -179,9 +182,14 @@ module ffs_seq
                           (pending_init | pending_frame | status_changed);
   assign end_exchange = cfg_req & ack_sync;
 
+  // A ring reset alone clears the ring's status copy, so the exchange is
+  // started again when the ring leaves reset.
+  assign ring_restart = ring_up & ~ring_up_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       guard <= 5'd0;
+      ring_up_q <= 1'b0;
       cfg_req <= 1'b0;
       pending_init <= 1'b1;
       pending_frame <= 1'b0;
@@ -193,16 +201,22 @@ module ffs_seq
       cfg_phase_scale <= PHASE_SCALE_DEFAULT;
     end else begin
       cfg_valid <= 1'b0;
+      ring_up_q <= ring_up;
       if (!guard_done) begin
         guard <= guard + 5'd1;
       end
       if (begin_exchange) begin
         cfg_req <= 1'b1;
-        pending_init <= 1'b0;
+        pending_init <= ring_restart;
         pending_frame <= cfg_fetch;
         frame_exchange <= pending_frame;
-      end else if (cfg_fetch) begin
-        pending_frame <= 1'b1;
+      end else begin
+        if (cfg_fetch) begin
+          pending_frame <= 1'b1;
+        end
+        if (ring_restart) begin
+          pending_init <= 1'b1;
+        end
       end
       if (end_exchange) begin
         cfg_req <= 1'b0;

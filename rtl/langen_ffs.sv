@@ -37,6 +37,7 @@ module langen_ffs
   logic core_rst_fast_n;
   logic ring_rst_n;
   logic ring_rst_fast_n;
+  logic ring_up;
 
   // Gated clocks
   logic ingest_clk;
@@ -297,6 +298,13 @@ module langen_ffs
     .eig_wr_data     (eig_wr_data)
   );
 
+  // Ring out of reset, seen by the core
+  ffs_sync u_sync_ring_up (
+    .clk (clk),
+    .d   (ring_rst_fast_n),
+    .q   (ring_up)
+  );
+
   // Sequencer
   ffs_seq u_seq (
     .clk                (clk),
@@ -346,6 +354,7 @@ module langen_ffs
     .cg_phase           (cg_phase),
     .cfg_req            (cfg_req),
     .cfg_ack            (cfg_ack),
+    .ring_up            (ring_up),
     .copy_steps         (copy_steps),
     .copy_eig_load      (copy_eig_load),
     .copy_disp_scale    (copy_disp_scale),

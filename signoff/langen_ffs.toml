@@ -55,3 +55,9 @@ scheme = "qualified"
 from = ["u_seq.status_*"]
 gated_by = ["u_ring.u_sync_req.q"]
 reason = "core status snapshot, loaded as the request rises and held until the next exchange; the ring takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_ring.rst_copy_n"]
+to = ["u_sync_ring_up.meta"]
+reason = "the ring's synchronized reset, a level, into clk so that the core restarts the exchange after a ring reset alone"

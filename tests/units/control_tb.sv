@@ -138,6 +138,7 @@ module control_tb;
     .cg_phase           (cg_phase),
     .cfg_req            (cfg_req),
     .cfg_ack            (cfg_ack),
+    .ring_up            (ring_rst_n),
     .copy_steps         (copy_steps),
     .copy_eig_load      (copy_eig_load),
     .copy_disp_scale    (copy_disp_scale),
