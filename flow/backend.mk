@@ -1,0 +1,147 @@
+# Back end: clock tree, routing, ECO, final database, hand-off views and the
+# project's own checks. Programs come from tools/backend.mk; results go to
+# build/backend. Included by the Makefile, whose stamp macro and settings it
+# uses.
+
+include tools/backend.mk
+
+BACKEND := build/backend
+export BACKEND_BUILD := $(BACKEND)
+BACKEND_STAMPS := $(BACKEND)/stamps
+BACKEND_LOGS := $(BACKEND)/logs
+HANDOFF := $(BACKEND)/handoff
+BACKEND_SETTINGS := $(FLOW_SETTINGS) flow/backend_common.tcl tools/backend.mk flow/backend.mk
+FINAL := $(BACKEND)/final.def
+KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: cts route eco finish gds views handoff-sdc final-image handoff power-sources \
+    clock-report check-hold-cells check-vt scan-flush backend-checks backend-check-cases clean-backend
+
+cts: $(BACKEND)/cts.def
+route: $(BACKEND)/route.def
+eco: $(BACKEND)/eco.def
+finish: $(FINAL)
+gds: $(HANDOFF)/$(TOP).gds
+views: $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.lib $(HANDOFF)/$(TOP).lef
+handoff-sdc: $(HANDOFF)/$(TOP).func.sdc $(HANDOFF)/$(TOP).shift.sdc
+final-image: $(BACKEND)/reports/$(TOP)_routed.png
+power-sources: $(BACKEND)/power_sources.toml
+handoff: finish gds views handoff-sdc final-image power-sources clock-report
+backend-checks: clock-report check-hold-cells check-vt scan-flush
+
+# Run a step with its log, and show the end of the log when it fails
+define backend_run
+	@mkdir -p $(BACKEND_LOGS)
+	@echo "$(1): $(2)"
+	@$(2) > $(BACKEND_LOGS)/$(1).log 2>&1 || (tail -30 $(BACKEND_LOGS)/$(1).log; exit 1)
+endef
+
+# Stages, each from the checkpoint of the one before
+cts_INPUT := $(PLACED)
+route_INPUT := $(BACKEND)/cts.def
+eco_INPUT := $(BACKEND)/route.def
+finish_INPUT := $(BACKEND)/eco.def
+cts_EXTRA := $(FUNC_SDC)
+route_EXTRA := $(FUNC_SDC)
+eco_EXTRA := $(FUNC_SDC)
+finish_EXTRA := $(FUNC_SDC)
+
+define backend_stage
+$(BACKEND_STAMPS)/$(1).sha256: FORCE | $$($(1)_INPUT)
+	$$(call stamp,$$($(1)_INPUT) $$($(1)_EXTRA) flow/$(1).tcl $(BACKEND_SETTINGS))
+
+$(BACKEND)/$(2).def: $(BACKEND_STAMPS)/$(1).sha256
+	$$(call backend_run,$(1),$$($(3)_TOOL) flow/$(1).tcl)
+endef
+$(eval $(call backend_stage,cts,cts,CTS))
+$(eval $(call backend_stage,route,route,ROUTE))
+$(eval $(call backend_stage,eco,eco,ECO))
+$(eval $(call backend_stage,finish,final,FINISH))
+
+# GDS: wiring by the platform's layer map, cells from the kit's layouts
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(KIT)/lef/fakeram_256x128.lef
+GDS_CELLS := $(foreach vt,L R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(HANDOFF)/$(TOP).gds: $(FINAL) flow/gds.py
+	@mkdir -p $(HANDOFF)
+	$(call backend_run,gds,$(GDS_TOOL) -rd design=$(TOP) -rd def_file=$(FINAL) -rd lef_files="$(GDS_LEFS)" \
+	    -rd cell_gds="$(GDS_CELLS)" -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd out_file=$@ -r flow/gds.py)
+
+# Timing views one corner a session; the SS session also writes the
+# abstract and the parasitics
+$(HANDOFF)/$(TOP)_%.lib: $(FINAL) flow/views.tcl $(FUNC_SDC) $(BACKEND_SETTINGS)
+	$(call backend_run,views_$*,env VIEW_CORNER=$* $(VIEWS_TOOL) flow/views.tcl)
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).spef: $(HANDOFF)/$(TOP)_SS.lib
+
+$(HANDOFF)/$(TOP).%.sdc: $(FINAL) flow/handoff_sdc.tcl constraints/$(TOP).%.sdc $(BACKEND_SETTINGS)
+	$(call backend_run,sdc_$*,env SDC_MODE=$* $(HANDOFF_SDC_TOOL) flow/handoff_sdc.tcl)
+
+$(BACKEND)/reports/$(TOP)_routed.png: $(FINAL) flow/final_image.tcl
+	$(call backend_run,final_image,$(FINAL_IMAGE_TOOL) flow/final_image.tcl)
+
+# IR feed points for sign-off's [power] sources
+$(BACKEND)/power_sources.toml: $(FINAL) flow/power_sources.py
+	python3 flow/power_sources.py $(FINAL) $@
+
+# Clock report: a hand-off file, and a check of insertion, skew and lead
+clock-report: $(FINAL)
+	$(call backend_run,clock_report,env CLOCK_STAGE=final $(CLOCK_REPORT_TOOL) scripts/clock_report.tcl)
+	@grep "clock report:" $(HANDOFF)/$(TOP).clock.txt
+
+check-hold-cells: $(FINAL)
+	python3 scripts/check_hold_cells.py $(FINAL) $(BACKEND)/hold_cells/*.txt
+
+check-vt: $(FINAL)
+	python3 scripts/check_vt.py $(FINAL)
+
+# Scan flush. The kit's cell models are RVT only, so the LVT ones are
+# copies with the names changed.
+SCAN := $(BACKEND)/scan
+KIT_MODELS := $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT)/verilog/stdcell/empty.v
+$(SCAN)/models_L.v: $(KIT_MODELS)
+	@mkdir -p $(SCAN)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_MODELS) > $@
+
+SCAN_SOURCES := $(KIT_MODELS) $(SCAN)/models_L.v tb/fakeram_256x128.sv tests/scan/scan_flush_tb.sv
+
+# The bench takes the count of scan flops as a plusarg, from a file of
+# arguments
+$(SCAN)/%.f: $(SCAN)/%.v
+	echo "+scan_flops=$$(grep -c '^ *SDFH' $<)" > $@
+
+$(SCAN)/final.v: $(FINAL)
+	@mkdir -p $(SCAN)
+	cp $(HANDOFF)/$(TOP).v $@
+
+scan-flush: $(SCAN)/final.v $(SCAN)/final.f $(SCAN)/models_L.v
+	$(call backend_run,scan_flush,$(SCAN_SIM) $(SCAN_SOURCES) $(SCAN)/final.v -f $(SCAN)/final.f)
+	@grep "scan flush:" $(BACKEND_LOGS)/scan_flush.log
+
+$(SCAN)/broken_chain.v: $(SCAN)/final.v tests/cases/scan_broken_chain.sed
+	sed -f tests/cases/scan_broken_chain.sed $< > $@
+
+# Each bad input must make its check fail, with the failure named
+backend-check-cases: $(SCAN)/broken_chain.v $(SCAN)/broken_chain.f $(SCAN)/models_L.v
+	@mkdir -p $(BACKEND_LOGS) $(SCAN)
+	@echo "case tests/cases/clock_skew.v, expects a skew failure"
+	@if env CLOCK_NETLIST=tests/cases/clock_skew.v CLOCK_SDC=tests/cases/clock_skew.sdc \
+	    CLOCK_REPORT=$(BACKEND)/reports/clock_skew_case.txt \
+	    $(CLOCK_REPORT_TOOL) scripts/clock_report.tcl > $(BACKEND_LOGS)/case_clock_skew.log 2>&1; then \
+	    echo "  the check passed"; exit 1; fi
+	@grep "^FAIL clk .* skew" $(BACKEND)/reports/clock_skew_case.txt
+	@echo "case tests/cases/hold_cells_over.def, expects too much hold area"
+	@if python3 scripts/check_hold_cells.py tests/cases/hold_cells_over.def tests/cases/hold_cells_over.txt \
+	    > $(BACKEND_LOGS)/case_hold_cells.log 2>&1; then echo "  the check passed"; exit 1; fi
+	@grep "^FAIL hold cells take" $(BACKEND_LOGS)/case_hold_cells.log
+	@echo "case tests/cases/vt_over.def, expects too many SLVT cells"
+	@if python3 scripts/check_vt.py tests/cases/vt_over.def > $(BACKEND_LOGS)/case_vt.log 2>&1; then \
+	    echo "  the check passed"; exit 1; fi
+	@grep "^FAIL SLVT" $(BACKEND_LOGS)/case_vt.log
+	@echo "case tests/cases/scan_broken_chain.sed, expects a broken chain"
+	@if $(SCAN_SIM) $(SCAN_SOURCES) $(SCAN)/broken_chain.v -f $(SCAN)/broken_chain.f \
+	    > $(BACKEND_LOGS)/case_scan_broken.log 2>&1; then echo "  the simulation passed"; exit 1; fi
+	@grep "gives back no pattern" $(BACKEND_LOGS)/case_scan_broken.log
+
+clean-backend:
+	rm -rf $(BACKEND)

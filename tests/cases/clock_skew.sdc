@@ -1,0 +1,4 @@
+# Clock report case (ps)
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_propagated_clock [all_clocks]
