@@ -26,7 +26,7 @@ LAYOUT_STAGES := floorplan tapcell pdn scan_swap global_place scan_stitch detail
 PLACED := $(BUILD)/detail_place.def
 IMAGE := $(BUILD)/reports/$(TOP).png
 
-.PHONY: all synth floorplan place image check-floorplan check-floorplan-cases eqcheck signoff-function signoff-early ci clean FORCE
+.PHONY: all synth floorplan place image check-floorplan check-floorplan-cases equivalence signoff-function signoff-early signoff ci clean FORCE
 all: place image
 
 synth: $(NETLIST)
@@ -125,8 +125,8 @@ $(STAMPS)/netlist.sha256: FORCE | $(PLACED)
 $(PLACED_NETLIST): $(STAMPS)/netlist.sha256
 	$(call run,netlist,$(NETLIST_TOOL) flow/netlist.tcl)
 
-eqcheck: $(PLACED_NETLIST)
-	$(EQCHECK) $(PLACED_NETLIST) $(BUILD)/synth/stages $(BUILD)/eq
+equivalence: $(PLACED_NETLIST)
+	$(EQUIVALENCE) $(PLACED_NETLIST) $(BUILD)/synth/stages $(BUILD)/eq
 
 # Sign-off: the function group while working, and the early run on the
 # placed design. Each run gets its own folder, since a run empties it.
@@ -137,9 +137,18 @@ signoff-function:
 signoff-early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
+# Whole sign-off: the block to GDS with its hand-off views, the project's
+# own checks, then the sign-off command on the final layout
+signoff: handoff backend-checks check-floorplan
+	bash tests/units/run_top.sh
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
 # Continuous integration, the README's test command
 ci:
 	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)
+
+# Back end: clock tree to GDS, hand-off views and the own checks
+include flow/backend.mk

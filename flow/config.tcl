@@ -56,6 +56,16 @@ set island_max_um 75.0
 set macro_groups {eig wka tgt wkb hgt}
 set macro_order {eig0 eig1 eig2 eig3 wka0 wka1 wka2 wka3 tgt0 tgt1 island tgt2 tgt3 wkb0 wkb1 wkb2 wkb3 hgt0 hgt1 hgt2 hgt3}
 set macro_halo_y_um 0.54
+# Rows stop 1.08 um short of every macro edge, pin edges too: flush rows put
+# the M1 and M2 rails 2 nm into the macro obstruction, since the macro width
+# is off the site grid. Back-to-back macros stand 0.54 um apart, because
+# abutting ones break M4 spacing at their edges.
+set macro_halo_x_um 1.08
+set macro_back_gap_um 0.54
+# The ring's cells stand in a region at the west end of the north band,
+# beside their pins.
+set ring_region_um {40.0 20.0}
+set ring_modules {u_ring u_rst_ring}
 
 # Pins
 set pin_layer_horizontal M4

@@ -74,7 +74,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Channel and island. Channels take what the island above its upper size
 # leaves, so the island lands in its range and every channel is equal.
 set pairs [expr {[dict size $macros] / 2}]
-set row_length [expr {[dict size $macros] * $macro_width}]
+set back_joints [expr {$pairs - 2}]
+set row_length [expr {[dict size $macros] * $macro_width + $back_joints * $macro_back_gap_um}]
 set channel [snap_up [expr {($core_width - $row_length - $island_max_um) / $pairs}] $site_width]
 set island [expr {$core_width - $row_length - $pairs * $channel}]
 if {$channel < $min_channel_um} {
@@ -100,6 +101,8 @@ foreach key $west {
     place_macro -macro_name [dict get $macros $key] -location [list $x $macro_y] -orientation $orient -exact
     if {$orient eq "MY"} {
         set x [snap_up [expr {$x + $macro_width + $channel}] $site_width]
+    } elseif {$position < [llength $west] - 1} {
+        set x [snap_up [expr {$x + $macro_width + $macro_back_gap_um}] $site_width]
     } else {
         set x [snap_up [expr {$x + $macro_width}] $site_width]
     }
@@ -114,6 +117,8 @@ foreach key $east {
     place_macro -macro_name [dict get $macros $key] -location [list $x $macro_y] -orientation $orient -exact
     if {$orient eq "R0"} {
         set x [expr {$x - $channel}]
+    } elseif {$position < [llength $east] - 1} {
+        set x [expr {$x - $macro_back_gap_um}]
     }
     incr position
 }

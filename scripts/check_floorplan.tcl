@@ -114,7 +114,7 @@ foreach box $boxes key $expected {
 check macro_order [expr {![llength $order_faults]}] \
     [expr {[llength $order_faults] ? [join $order_faults "; "] : "[join $expected { }], pairs MY then R0"}]
 
-# Channels inside pairs, backs abutting between pairs, the island
+# Channels inside pairs, backs a small gap apart between pairs, the island
 set channels {}
 set gaps {}
 for {set index 0} {$index + 1 < [llength $boxes]} {incr index} {
@@ -132,8 +132,10 @@ check channels [expr {[tcl::mathfunc::min {*}$channels] >= $min_channel_um}] \
     [format "%.3f to %.3f um, least %.1f um" [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels] $min_channel_um]
 check island [expr {$island >= $island_min_um && $island <= $island_max_um}] \
     [format "%.3f um, range %.0f to %.0f um" $island $island_min_um $island_max_um]
-check macro_backs [expr {[tcl::mathfunc::max {*}$backs] < 0.054}] \
-    [format "pairs stand back to back, widest gap %.3f um" [tcl::mathfunc::max {*}$backs]]
+check macro_backs [expr {[tcl::mathfunc::max {*}$backs] < $macro_back_gap_um + 0.054 &&
+                         [tcl::mathfunc::min {*}$backs] >= $macro_back_gap_um - 0.001}] \
+    [format "pairs stand back to back, %.3f to %.3f um apart" \
+        [tcl::mathfunc::min {*}$backs] [tcl::mathfunc::max {*}$backs]]
 set west_gap [expr {[lindex $boxes 0 0] - $core_x0}]
 set east_gap [expr {$core_x1 - [lindex $boxes end 2]}]
 check macro_ends [expr {$west_gap < 0.054 && $east_gap < 0.054}] \

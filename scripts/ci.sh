@@ -31,7 +31,7 @@ step "sign-off function checks" make signoff-function
 step "flow through placement" make place image
 step "floorplan and scan check" make check-floorplan
 step "floorplan check on bad inputs" make check-floorplan-cases
-step "equivalence of the placed netlist" make eqcheck
+step "equivalence of the placed netlist" make equivalence
 step "early sign-off on the placed design" make signoff-early
 
 if [ $failed -ne 0 ]; then

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/langen_ffs.v"
-def = "build/flow/final/langen_ffs.def"
-gds = "build/flow/final/langen_ffs.gds"
+def = "build/backend/final.def"
+gds = "build/backend/handoff/langen_ffs.gds"
 
 # The kit's model ORs each write into the old word; ours replaces it.
 [[macro]]

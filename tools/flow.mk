@@ -24,4 +24,4 @@ TOOL_VERSIONS := gatesyn --version; laypnr -version; openroad -version
 
 # The placed netlist is written by laypnr; eqcheck compares it with the RTL
 NETLIST_TOOL := $(LAYOUT)
-EQCHECK := tools/eqcheck.sh
+EQUIVALENCE := tools/eqcheck.sh

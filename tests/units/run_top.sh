@@ -82,7 +82,7 @@ run_bench control_tb "$out/control/control_tb"
 build smoke smoke_tb $rtl_files $sim_models tests/units/smoke_tb.sv
 run_bench smoke_tb "$out/smoke/smoke_tb" +case=smooth
 printf '%s\n' $rtl_files $sim_models tests/units/reset_tb.sv > "$out/reset_tb.f"
-run_bench reset_tb poppy sim -f "$out/reset_tb.f" --top reset_tb --seed 1
+run_bench reset_tb tools/four_state.sh "$out/reset_tb.f" reset_tb
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the
+slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty); hold is the worst
+hold slack at FF. Figures before routing use placement estimates. Cells and
+area are standard cells without the macros.
+
+=====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
+run    commit      stage reached     WNS ps    TNS ns    hold ps  overflow  DRC      cells    area um2
+=====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
+R01    1a41d96     synthesis         -143 *                                          127,767  19,626
+R02    fbb63d5     detailed place    -161.0    -19.9                                 138,065  22,784
+R03    ec9400e     detailed place    +18.6     0                                     141,574  24,041
+R04    eea523f     detailed route    +36.5 g   0         +9.8 g   0         7,305    146,000  24,320
+=====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
+
+``*`` synthesis estimate; ``g`` at global route.
+
+Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
+``r03_timing_fixes.rst``, ``r04_first_route.rst``.
