@@ -141,7 +141,7 @@ signoff-early: $(PLACED)
 # own checks, then the sign-off command on the final layout
 signoff: handoff backend-checks check-floorplan
 	bash tests/units/run_top.sh
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
 
 # Continuous integration, the README's test command
 ci:

@@ -1,6 +1,9 @@
 # Sign-off configuration of the flat block langen_ffs
-include = "signoff/langen_ffs.limits.toml"
+include = ["signoff/langen_ffs.limits.toml", "signoff/langen_ffs.power.toml"]
 design = "design.json"
+
+# About 146,000 cells after layout: the tools get three times their time.
+patience = 3
 
 [files]
 synth = "build/flow/synth/langen_ffs.v"
@@ -61,3 +64,9 @@ scheme = "synchroniser"
 from = ["u_rst_ring.rst_copy_n"]
 to = ["u_sync_ring_up.meta"]
 reason = "the ring's synchronized reset, a level, into clk so that the core restarts the exchange after a ring reset alone"
+
+# The IR feed points are generated from the final DEF; the committed copy
+# must match the layout.
+[[rebuilt]]
+committed = "signoff/langen_ffs.power.toml"
+built = "build/backend/power_sources.toml"
