@@ -8,9 +8,10 @@ module ffs_reset_sync (
   logic stage;
 
   // Asserts at once, releases on the second edge after rst_in_n rises. The
-  // copy releases with the main output and serves the few loads that need a
-  // fast reset (port gates, clock-gate forcing), away from the main output's
-  // fan-out to every flop.
+  // copy serves the few loads that need a fast reset (port gates, clock-gate
+  // forcing), away from the main output's fan-out to every flop. It follows
+  // the main output, one edge later, because the first stage of a
+  // synchronizer may feed nothing but the second.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage <= 1'b0;
@@ -19,7 +20,7 @@ module ffs_reset_sync (
     end else begin
       stage <= 1'b1;
       rst_out_n <= stage;
-      rst_copy_n <= stage;
+      rst_copy_n <= rst_out_n;
     end
   end
 

@@ -1113,12 +1113,25 @@ module ffs_xform
 
   assign dv_kx = {result_block_now[0], result_block_now[5:1], 1'b0};
 
+  // The entry slots come from the pass counters, whose select lines fan
+  // out over both 128-bit words, so they get a register stage of their own
+  // before the divider's inputs.
+  logic [127:0]           entry_word;
+  logic [LANES-1:0][15:0] entry_coeff;
+  logic [2:0]             entry_slot0;
+  logic [2:0]             entry_slot1;
+  logic                   entry_valid;
+
   always_ff @(posedge clk) begin
     if (eig_expect[3]) begin
       eig_word <= eig_rd_data;
     end
-    div_coeff <= {result_lane1, result_lane0};
-    div_entry <= {slot16(eig_word, row_slot(dv_kx + 7'd1)), slot16(eig_word, row_slot(dv_kx))};
+    entry_word <= eig_word;
+    entry_coeff <= {result_lane1, result_lane0};
+    entry_slot0 <= row_slot(dv_kx);
+    entry_slot1 <= row_slot(dv_kx + 7'd1);
+    div_coeff <= entry_coeff;
+    div_entry <= {slot16(entry_word, entry_slot1), slot16(entry_word, entry_slot0)};
   end
 
   // quotients expected DIV_LATENCY cycles after each divider input
@@ -1126,10 +1139,12 @@ module ffs_xform
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      entry_valid <= 1'b0;
       div_valid <= 1'b0;
       div_expect <= '0;
     end else begin
-      div_valid <= is_p3 && result_valid;
+      entry_valid <= is_p3 && result_valid;
+      div_valid <= entry_valid;
       div_expect <= {div_expect[DIV_LATENCY-2:0], div_valid};
     end
   end

@@ -257,8 +257,10 @@ module langen_ffs
     .gclk        (phase_clk)
   );
 
-  // Port outputs fall as soon as their domain's reset asserts
-  assign tgt_ready = ingest_ready & core_rst_fast_n;
+  // Port outputs fall as soon as their domain's reset asserts. tgt_ready
+  // takes the main reset, since the ingest accepts beats from the edge on
+  // which that reset releases and the copy releases one edge later.
+  assign tgt_ready = ingest_ready & core_rst_n;
   assign phs_valid = phase_valid & core_rst_fast_n;
   assign phs_first = phase_first & core_rst_fast_n;
   assign ring_out = ring_shift_out & ring_rst_fast_n;
