@@ -13,9 +13,14 @@ R01    1a41d96     synthesis         -143 *                                     
 R02    fbb63d5     detailed place    -161.0    -19.9                                 138,065  22,784
 R03    ec9400e     detailed place    +18.6     0                                     141,574  24,041
 R04    eea523f     detailed route    +36.5 g   0         +9.8 g   0         7,305    146,000  24,320
+R05    d2b15b6     sign-off          +25.6 x   0         +7.6 x   0         0        145,405  24,562
+R06    1e27ffc     sign-off          +40.7 x   0         +1.4 x   0         0        146,232  24,730
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
-``*`` synthesis estimate; ``g`` at global route.
+``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
+with extracted parasitics after routing. Sign-off's own figures are in the
+records.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
-``r03_timing_fixes.rst``, ``r04_first_route.rst``.
+``r03_timing_fixes.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``,
+``r06_signoff.rst``.
