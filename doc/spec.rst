@@ -238,16 +238,16 @@ The transform passes write words laid out so that the pass reading them
 uses at least two points of each word in one cycle, and the transposing pass
 reads whole words with no buffer larger than a few words per lane:
 
-==========  ==========================================  ==========  ==============  ===============
-pass, bank  a word holds                                macro       address         slot
-==========  ==========================================  ==========  ==============  ===============
-P2, WKB     row ``y``, ``x`` in 4g..4g+3 and             ``x[3:2]``  ``{y, x[5:4]}``  ``{x6, x[1:0]}``
-            4g+64..4g+67
-P3, WKA     columns ``x`` and ``x+64``, ``y`` in         ``x[1:0]``  ``{x[5:2],``    ``{x6, y5, y0}``
-            2k, 2k+1, 2k+32, 2k+33                                   ``y[4:1]}``
-P4, WKB     columns ``x`` and ``x+64``, the rows of row  ``x[1:0]``  ``{x[5:2], i}``  ``{x6, y5, y0}``
-            pairs 16+i and 15-i
-==========  ==========================================  ==========  ==============  ===============
+============  ==========================================  ============  =================  ==================
+pass, bank    a word holds                                macro         address            slot
+============  ==========================================  ============  =================  ==================
+P2, WKB       row ``y``, ``x`` in 4g..4g+3 and            ``x[3:2]``    ``{y, x[5:4]}``    ``{x6, x[1:0]}``
+              4g+64..4g+67
+P3, WKA       columns ``x`` and ``x+64``, ``y`` in        ``x[1:0]``    ``{x[5:2],``       ``{x6, y5, y0}``
+              2k, 2k+1, 2k+32, 2k+33                                    ``y[4:1]}``
+P4, WKB       columns ``x`` and ``x+64``, the rows of     ``x[1:0]``    ``{x[5:2], i}``    ``{x6, y5, y0}``
+              row pairs 16+i and 15-i
+============  ==========================================  ============  =================  ==================
 
 Here ``x`` and ``y`` are the point's indices in the grid that the pass writes
 (frequency or space), and ``i`` is ``y[4:1]`` for ``y`` >= 32 and its
@@ -289,28 +289,28 @@ Every unit sits behind its own clock gate (``ffs_clock_gate``), which the
 sequencer opens while the unit has work and which is forced open during reset
 and scan shift.
 
-================  ==============  ==============================================
-unit              module          job
-================  ==============  ==============================================
-ingest            ffs_ingest      target port, log conversion (four points a
-                                  cycle), frame mean, TGT and EIG writes
-warper            ffs_warp        P1 gradient, displacement and ``d Lh``; P5
-                                  height update
-resampler         ffs_resample    P1 sample position, TGT fetch with conflict
-                                  stall, bilinear interpolation, residual
-transform engine  ffs_xform       P2 to P5, ``LANES`` streaming 1-D transforms
-                                  with their tile address generators
-divider           ffs_divide      P3 coefficient times reciprocal eigenvalue
-phase output      ffs_phase       P6 HGT read, phase scale, phase port
-sequencer         ffs_seq         frame, solve and pass state, configuration
-                                  handshake, status, clock-gate enables
-register ring     ffs_ring        serial ring on ``ring_clk``
-memory            ffs_bank,       macro wrapper, channel registers, read mux,
-                  ffs_sram        transport stage
-wrappers          ffs_clock_gate, ICG with test enable, two-flop
-                  ffs_sync,       synchronizer, reset synchronizer
+================  ================  ==============================================
+unit              module            job
+================  ================  ==============================================
+ingest            ffs_ingest        target port, log conversion (four points a
+                                    cycle), frame mean, TGT and EIG writes
+warper            ffs_warp          P1 gradient, displacement and ``d Lh``; P5
+                                    height update
+resampler         ffs_resample      P1 sample position, TGT fetch with conflict
+                                    stall, bilinear interpolation, residual
+transform engine  ffs_xform         P2 to P5, ``LANES`` streaming 1-D transforms
+                                    with their tile address generators
+divider           ffs_divide        P3 coefficient times reciprocal eigenvalue
+phase output      ffs_phase         P6 HGT read, phase scale, phase port
+sequencer         ffs_seq           frame, solve and pass state, configuration
+                                    handshake, status, clock-gate enables
+register ring     ffs_ring          serial ring on ``ring_clk``
+memory            ffs_bank,         macro wrapper, channel registers, read mux,
+                  ffs_sram          transport stage
+wrappers          ffs_clock_gate,   ICG with test enable, two-flop
+                  ffs_sync,         synchronizer, reset synchronizer
                   ffs_reset_sync
-================  ==============  ==============================================
+================  ================  ==============================================
 
 Pass schedule
 ~~~~~~~~~~~~~

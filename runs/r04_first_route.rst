@@ -8,16 +8,16 @@ The clock tree met setup and hold at the placement estimate (SS setup
 +20.4 ps, SS hold +31.1 ps, FF hold +10.0 ps), with 3,798 hold cells (1.26%
 of the standard-cell area), but its insertion missed the target:
 
-=========================  ===========  ===========  =======
-                           SS           FF           target
-=========================  ===========  ===========  =======
-clk insertion              326-393 ps   194-265 ps   350 ps
-clk skew, flops and macros 66.9 ps      71.2 ps      80 ps
-tree skew, flops only      56 ps        48 ps        57 ps
-macro lead                              -50.7 to     12 ps
-                                        +16.2 ps
-ring_clk insertion         371-374 ps                350 ps
-=========================  ===========  ===========  =======
+============================  ===========  ===========  =======
+                              SS           FF           target
+============================  ===========  ===========  =======
+clk insertion                 326-393 ps   194-265 ps   350 ps
+clk skew, flops and macros    66.9 ps      71.2 ps      80 ps
+tree skew, flops only         56 ps        48 ps        57 ps
+macro lead                                 -50.7 to     12 ps
+                                           +16.2 ps
+ring_clk insertion            371-374 ps                350 ps
+============================  ===========  ===========  =======
 
 Global routing had no overflow, and setup after repair was +36.5 ps at SS.
 Detailed routing left 7,305 violations: 6,873 M1 and M2 shorts and 222 M4
