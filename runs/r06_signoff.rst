@@ -31,6 +31,11 @@ electrical     pass
 parasitics     pass
 corners        pass
 power          pass    estimate: typical-only macro views, 3 mW a macro
+exceptions     pass
+constrained    pass
+clocks         pass    built tree, clock slew, registers at ports near the
+                       mean arrival
+sdc            pass
 slack          fail    hold/shift/FF: -2.3 ps, ``scan_in[8]`` to
                        ``u_ring.edges[1]/SI``, 1 of 73,610 endpoints
 =============  ======  =====================================================
@@ -47,6 +52,11 @@ shift    SS      +740.2 ps   +10.3 ps
 shift    TT      +827.3 ps   +3.2 ps
 shift    FF      +876.1 ps   -2.3 ps
 =======  ======  ==========  =========
+
+When this record was written, ir, drc, routing, gatesim, mutants, rtl, goals
+and record had not finished, so they are unchecked on this layout. Sign-off's
+IR node file for VDD was complete and its lowest node reads 697.6 mV of
+700 mV, a drop of 0.34%; the verdict and VSS were still running.
 
 The one miss is the ring chain's scan input. The ring region put the chain's
 first flop beside its pin, so the data path is one input buffer (18 ps), and
