@@ -73,12 +73,20 @@ if {$signoff_run} {
     # The flow leaves scan_en free and times the shift paths at the core
     # clock, so that they are repaired with the rest.
     set outside [at_mean_arrival clk]
-    set scan_inputs [get_ports {scan_en scan_in[*]}]
+    set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
     set_input_delay {*}$outside -max 400 $scan_inputs
     set_input_delay {*}$outside -min 0 $scan_inputs
     # Scan inputs change only in shift, at the 10 ns shift clock with 3 ns
     # outside, so their trees get the rest of that period.
     set_max_delay 7000 -from $scan_inputs
+    # The ring's chain shifts on ring_clk, as in the shift mode's
+    # constraints; timed against clk, its scan input's hold was a crossing
+    # and went unrepaired.
+    set outside [at_mean_arrival ring_clk]
+    set ring_scan_in [get_ports {scan_in[8]}]
+    set_input_delay {*}$outside -max 400 $ring_scan_in
+    set_input_delay {*}$outside -min 0 $ring_scan_in
+    set_max_delay 7000 -from $ring_scan_in
 }
 # The scan outputs carry nothing in functional mode: one core period.
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]

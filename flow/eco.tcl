@@ -24,8 +24,110 @@ proc read_parasitics {round} {
     read_spef $backend_dir/reports/eco.spef
 }
 
+# Macro clock lead. The tree stage sets each macro's lead over the
+# registers that launch into it from placement estimates, and routing adds
+# up to 20 ps to it. A macro that leads by more than lead_limit_ps at FF on
+# extracted wires gets a buffer in series with its own clock buffer, of the
+# size that brings the lead nearest lead_aim_ps without a later arrival at
+# SS than insertion_limit_ps, so that the clock report's limits (12 ps of
+# lead, 350 ps of insertion) hold with some room. The macro's clock pin is
+# a heavy load, so the sizes start at x4.
+set lead_limit_ps 9.0
+set lead_aim_ps 5.0
+set insertion_limit_ps 340.0
+set lead_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "eco: no clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Mean FF arrival of the registers that launch into a macro
+proc launching_arrival {macro} {
+    set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input && name != clk"]
+    set sum 0.0
+    set count 0
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {[get_property $start is_register_clock]} {
+            set sum [expr {$sum + [clock_arrival $start FF]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "eco: no register launches into $macro"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc macro_leads {} {
+    global macro_master
+    set leads {}
+    foreach macro [get_cells -filter "ref_name == $macro_master" *] {
+        set name [get_full_name $macro]
+        dict set leads $name [expr {[launching_arrival $name] - [clock_arrival [get_pins $name/clk] FF]}]
+    }
+    return $leads
+}
+
+proc leading_macros {} {
+    global lead_limit_ps
+    set found {}
+    dict for {name lead} [macro_leads] {
+        if {$lead > $lead_limit_ps} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+# A buffer between the macro's clock pin and the net that feeds it, beside
+# the pin, sized by the timing of each choice
+proc delay_macro_clock {name round} {
+    global lead_cells lead_aim_ps insertion_limit_ps
+    set block [ord::get_db_block]
+    set macro [$block findInst $name]
+    set pin [$macro findITerm clk]
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $lead_cells 0]] "clock_macro_delay${round}_$name"]
+    set delayed [odb::dbNet_create $block "clock_macro_delay${round}_net_$name"]
+    $delayed setSigType CLOCK
+    set box [$pin getBBox]
+    set box_macro [$macro getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {[$box xMin] < ([$box_macro xMin] + [$box_macro xMax]) / 2 ? [$box xMin] - 2 * $dbu : [$box xMax] + $dbu}]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $pin connect $delayed
+
+    set registers_at [launching_arrival $name]
+    set best ""
+    set best_score inf
+    foreach cell $lead_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set lead [expr {$registers_at - [clock_arrival [get_pins $name/clk] FF]}]
+        set late [clock_arrival [get_pins $name/clk] SS]
+        set score [expr {abs($lead - $lead_aim_ps) + ($late > $insertion_limit_ps ? 1000 : 0)}]
+        puts [format "eco: %s on the clock of %s: lead at FF %.1f ps, arrival at SS %.1f ps" $cell $name $lead $late]
+        if {$score < $best_score} {
+            set best $cell
+            set best_score $score
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    return $best
+}
+
 proc misses {} {
     set found {}
+    if {[llength [leading_macros]]} {
+        lappend found "macro lead"
+    }
     if {[sta::worst_slack -max -scene SS] < 0} {
         lappend found setup
     }
@@ -73,9 +175,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
 
     # Repairs
+    set leading [leading_macros]
     remove_fillers
     global_route -start_incremental
     set before [placement_of]
+    foreach name $leading {
+        set cell [delay_macro_clock $name $round]
+        puts "eco round $round: $cell in series on the clock of $name"
+    }
     repair_design
     repair_timing -setup -setup_margin 0
     set names [instance_names]
@@ -136,3 +243,10 @@ if {$violations > 0 || $antennas > 0} {
 save_stage eco
 read_parasitics 0
 report_corner_timing eco
+
+# Macro leads at FF on the saved layout's extracted wires
+set lead_report [open $backend_dir/reports/eco_macro_lead.txt w]
+dict for {name lead} [macro_leads] {
+    puts $lead_report [format "%s lead at FF %.1f ps" $name $lead]
+}
+close $lead_report
