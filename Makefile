@@ -139,9 +139,10 @@ signoff-early: $(PLACED)
 
 # Whole sign-off: the block to GDS with its hand-off views, the project's
 # own checks, then the sign-off command on the final layout
-signoff: handoff backend-checks check-floorplan
-	bash tests/units/run_top.sh
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
+# (scripts/signoff.sh; SIGNOFF_JOBS sets the sign-off command's jobs)
+SIGNOFF_JOBS ?= 4
+signoff:
+	scripts/signoff.sh $(SIGNOFF_JOBS)
 
 # Continuous integration, the README's test command
 ci:
