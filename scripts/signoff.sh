@@ -5,6 +5,8 @@
 # printed and the run goes on). Ends with one line per own check
 # and the sign-off verdict. An own check's miss counts as listed only when
 # signoff/pending has a row with its key (keys without a colon).
+# With SIGNOFF_RECORD=1 the sign-off command also writes its main figures
+# to runs/signoff.csv, against which later runs are judged (record check).
 # Usage: scripts/signoff.sh [JOBS]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -39,7 +41,9 @@ check() {
 }
 
 echo "== signoff run, $jobs jobs"
-signoff run signoff/langen_ffs.toml -j "$jobs" --out "$out" 2>&1 | tee "$log_dir/signoff_run.log"
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+signoff run signoff/langen_ffs.toml -j "$jobs" --out "$out" "${record[@]}" 2>&1 | tee "$log_dir/signoff_run.log"
 verdict=${PIPESTATUS[0]}
 
 check utilization make check-floorplan
