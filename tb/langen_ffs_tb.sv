@@ -30,6 +30,7 @@ module langen_ffs_tb;
   localparam int SETTLE_CYCLES = 300;
   localparam int READY_GRACE_CYCLES = 100;
   localparam int SOLVE_START_MARGIN = 100;
+  localparam int STATUS_REFRESH_CYCLES = 200;
 
   // Clocks
 
@@ -311,6 +312,7 @@ module langen_ffs_tb;
   bit checks_on = 1'b0;
   int core_since_release = 0;
   int ring_since_release = 0;
+  int ring_released_cycles = 0;
   bit ring_edge_live = 1'b0;
   int ring_resets = 0;
 
@@ -516,6 +518,10 @@ module langen_ffs_tb;
       core_since_release = 0;
     else if (core_since_release < 1000000)
       core_since_release++;
+    if (!rst_ring_n)
+      ring_released_cycles = 0;
+    else if (ring_released_cycles < 1000000)
+      ring_released_cycles++;
 
     tgt_took = tgt_valid && tgt_ready;
 
@@ -594,8 +600,11 @@ module langen_ffs_tb;
         phs_first_held = phs_first;
       end
 
-      // After a ring reset the ring's status copy is only known again once an exchange has run.
+      // A ring reset clears the ring's status copy. The core refreshes it with an
+      // exchange once it sees the ring leave reset, or when its own status changes.
       if ({solves.size() != 0, exp_eig_valid, exp_err_restart, exp_err_no_eig, exp_frame_count[15:0]} != core_status_last)
+        status_stale = 1'b0;
+      if (ring_released_cycles >= STATUS_REFRESH_CYCLES)
         status_stale = 1'b0;
       core_status_last = {solves.size() != 0, exp_eig_valid, exp_err_restart, exp_err_no_eig, exp_frame_count[15:0]};
 
@@ -1071,7 +1080,7 @@ module langen_ffs_tb;
     join
     wait_cycles(50);
     ring_reset_release();
-    wait_cycles(100);
+    wait_cycles(SETTLE_CYCLES);
     check_status("after a reset during the solve");
     use_case(random_case);
 
@@ -1095,6 +1104,10 @@ module langen_ffs_tb;
     // the next solve runs with the defaults, with no write since the reset
     push_frame(smooth_case);
     wait_outputs(2);
+
+    // Reset the ring only once idle. An exchange still in flight would
+    // refresh the status without the release.
+    wait_cycles(SETTLE_CYCLES);
     ring_reset_assert(1'b0);
     wait_cycles(50);
     ring_reset_release();
