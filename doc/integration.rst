@@ -56,6 +56,12 @@ west edge. The two clocks are asynchronous. Both resets are asynchronous
 inputs that reach only their own reset synchronizer, and can be driven from
 any domain.
 
+Each macro clock pin hangs on the register tree through a buffer of its
+own, placed and sized for a lead of about 6 ps over the registers that
+launch into the macro. Routing adds lead, so the ECO stage measures it again
+on extracted wires and puts a second buffer in series on each macro that
+still leads by more than 9 ps at FF (five macros in R07).
+
 The clock report (``build/backend/handoff/langen_ffs.clock.txt``, written by
 ``scripts/clock_report.tcl``) gives the arrival at each of the twenty macro
 clock pins at SS and FF, and the insertion and skew over all flops and
