@@ -139,7 +139,26 @@ queue's macro select under ``[[retimed]]``.
 
 Own checks, as ``make signoff`` printed them:
 
-OWN_RESULTS
+.. code-block:: text
+
+   Own checks:
+     PASS utilization
+     PASS floorplan_cases
+     PASS clock_report
+     PASS hold_cells
+     PASS slvt_share
+     PASS scan_flush
+     PASS backend_cases
+     PASS rtl_units_and_four_state_reset
+   Sign-off: SIGNOFF FAIL (exit 1; build/signoff/full/report.json)
+
+The clock report read insertion 298.0 to 346.8 ps at SS and 180.5 to
+209.2 ps at FF, skew 48.8 and 28.7 ps, tree skew 38.0 and 28.3 ps, and a
+macro lead of -17.5 to 8.9 ps at FF. Hold cells take 305.2 of 24,722.1 um2
+(1.23%), no cell is SLVT, and the scan flush passed through all nine chains
+(35,430 flops). The whole run took 2 hours 55 minutes: 13 minutes of
+layout, 2 hours 31 minutes of sign-off at 6 jobs (rtl finished last), and
+8 minutes of own checks.
 
 The rtl check's note and the mutation survivors are listed in the README's
 open items. Two of the three survivors of this run's mutation draw change
