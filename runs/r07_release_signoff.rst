@@ -52,9 +52,10 @@ flow setup WNS, SS      +40.7 ps      +27.9 ps
 flow hold WNS, FF       +1.4 ps       +10.3 ps
 ======================  ============  ============
 
-The flow's figures are those of the ECO stage on extracted wires. ECO
-added 178 hold buffers, most of them at the inputs of the five macros whose
-clocks are now later.
+The flow's figures are those of the ECO stage on extracted wires. After
+the five macro clocks became later, the ECO's hold repair added 178
+buffers; in R06 it found nothing to repair. Where they went was not
+examined.
 
 Sign-off (``build/signoff/full/report.json``):
 
