@@ -161,10 +161,29 @@ macro lead of -17.5 to 8.9 ps at FF. Hold cells take 305.2 of 24,722.1 um2
 layout, 2 hours 31 minutes of sign-off at 6 jobs (rtl finished last), and
 8 minutes of own checks.
 
-The rtl check's note and the mutation survivors are listed in the README's
-open items. Two of the three survivors of this run's mutation draw change
-nothing at the ports, by the reasoning given there; the third
-(``u_sync_ring_up`` held high) is caught by the bench of commit ``35b3237``,
-whose function checks (bench, coverage, mutants) were run again on their
-own: 29 of 30 and 19 of 20 caught, coverage 99.2% of lines and 99.1% of
-branches. gatesim, which also runs the bench, was not repeated with it.
+After the whole run
+-------------------
+
+Three runs of single checks followed on the same layout (the working tree's
+build, whose final DEF and netlists equal the clone's):
+
+============================================  ======  ================================
+run                                           result  figure
+============================================  ======  ================================
+``--only rtl``, with ``[[retimed]]``           pass    7 of 7 items, 2,080 of 109,156
+(commit ``534fc1e``)                                   points on 20,000 random cycles
+``make signoff-function``, bench of            pass    29 of 30 and 19 of 20 mutants
+``35b3237``                                            caught; 99.2% lines, 99.1%
+                                                       branches
+``--only gatesim``, bench of ``35b3237``      pass    20 of 20 items
+============================================  ======  ================================
+
+The bench of ``35b3237`` checks the status word 200 cycles after a ring
+reset, and so catches this draw's ``u_sync_ring_up`` survivor. The other
+two survivors change nothing at the ports: a P5 start of the transform
+engine always comes with valid, and TGT writes never meet a TGT read, so
+the TGT bank's second write-queue entry is never used.
+
+Every check has now passed on this layout, but rtl, gatesim and the
+function checks did so outside the whole run, so the block is not signed
+off until one whole run ends ``SIGNOFF PASS``.
