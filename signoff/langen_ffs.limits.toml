@@ -80,3 +80,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_max_solve_cycles"
 max = 100000
+
+# Outline, fixed at RTL freeze: 52% utilization of the frozen design's
+# standard cells and macros gives a 4:1 die of 639.36 x 161.46 um.
+[[goal]]
+figure = "die_area_um2"
+max = 103232
