@@ -60,10 +60,14 @@ $(eval $(call backend_stage,route,route,ROUTE))
 $(eval $(call backend_stage,eco,eco,ECO))
 $(eval $(call backend_stage,finish,final,FINISH))
 
+# Vt flavors in the layout: the logic's LVT and RVT, and the clock tree's
+# SLVT (flow/config.tcl)
+LAYOUT_VTS := L R SL
+
 # GDS: wiring by the platform's layer map, cells from the kit's layouts
-GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LAYOUT_VTS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(KIT)/lef/fakeram_256x128.lef
-GDS_CELLS := $(foreach vt,L R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_CELLS := $(foreach vt,$(LAYOUT_VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(HANDOFF)/$(TOP).gds: $(FINAL) flow/gds.py
 	@mkdir -p $(HANDOFF)
 	$(call backend_run,gds,$(GDS_TOOL) -rd design=$(TOP) -rd def_file=$(FINAL) -rd lef_files="$(GDS_LEFS)" \
@@ -97,15 +101,16 @@ check-hold-cells: $(FINAL)
 check-vt: $(FINAL)
 	python3 scripts/check_vt.py $(FINAL)
 
-# Scan flush. The kit's cell models are RVT only, so the LVT ones are
-# copies with the names changed.
+# Scan flush. The kit's cell models are RVT only, so the LVT and SLVT ones
+# are copies with the names changed.
 SCAN := $(BACKEND)/scan
 KIT_MODELS := $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT)/verilog/stdcell/empty.v
-$(SCAN)/models_L.v: $(KIT_MODELS)
+$(SCAN)/models_%.v: $(KIT_MODELS)
 	@mkdir -p $(SCAN)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_MODELS) > $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@
+SCAN_MODELS := $(SCAN)/models_L.v $(SCAN)/models_SL.v
 
-SCAN_SOURCES := $(KIT_MODELS) $(SCAN)/models_L.v tb/fakeram_256x128.sv tests/scan/scan_flush_tb.sv
+SCAN_SOURCES := $(KIT_MODELS) $(SCAN_MODELS) tb/fakeram_256x128.sv tests/scan/scan_flush_tb.sv
 
 # The bench takes the count of scan flops as a plusarg, from a file of
 # arguments
@@ -116,7 +121,7 @@ $(SCAN)/final.v: $(FINAL)
 	@mkdir -p $(SCAN)
 	cp $(HANDOFF)/$(TOP).v $@
 
-scan-flush: $(SCAN)/final.v $(SCAN)/final.f $(SCAN)/models_L.v
+scan-flush: $(SCAN)/final.v $(SCAN)/final.f $(SCAN_MODELS)
 	$(call backend_run,scan_flush,$(SCAN_SIM) $(SCAN_SOURCES) $(SCAN)/final.v -f $(SCAN)/final.f)
 	@grep "scan flush:" $(BACKEND_LOGS)/scan_flush.log
 
@@ -124,7 +129,7 @@ $(SCAN)/broken_chain.v: $(SCAN)/final.v tests/cases/scan_broken_chain.sed
 	sed -f tests/cases/scan_broken_chain.sed $< > $@
 
 # Each bad input must make its check fail, with the failure named
-backend-check-cases: $(SCAN)/broken_chain.v $(SCAN)/broken_chain.f $(SCAN)/models_L.v
+backend-check-cases: $(SCAN)/broken_chain.v $(SCAN)/broken_chain.f $(SCAN_MODELS)
 	@mkdir -p $(BACKEND_LOGS) $(SCAN)
 	@echo "case tests/cases/clock_skew.v, expects a skew failure"
 	@if env CLOCK_NETLIST=tests/cases/clock_skew.v CLOCK_SDC=tests/cases/clock_skew.sdc \

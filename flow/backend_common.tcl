@@ -6,6 +6,10 @@ file mkdir $backend_dir/reports
 set placed_stage detail_place
 set timing_corners {SS FF}
 
+# From the tree on, the clock buffers' SLVT views are read as well
+set lib_flavors [list {*}$vt_flavors $clock_vt]
+lappend cell_lefs $lef_dir/asap7sc7p5t_28_${clock_vt}_1x_220121a.lef
+
 # Views of both corners. Hold is repaired at SS and FF, setup at SS.
 proc read_corner_views {} {
     global tech_lef cell_lefs macro_lef timing_corners
@@ -30,6 +34,14 @@ proc load_stage {dir stage} {
     close $marker
     if {$writer eq [file tail [info nameofexecutable]]} {
         read_db $dir/$stage.odb
+
+        # A database from before the tree lacks the clock buffers' library
+        global cell_lefs
+        foreach lef $cell_lefs {
+            if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+                read_lef -library $lef
+            }
+        }
     } else {
         read_def $dir/$stage.def
     }
@@ -49,6 +61,7 @@ proc save_stage {stage} {
 proc read_backend_timing {tree_built} {
     set ::clock_tree_built $tree_built
     read_timing_setup
+    set_dont_use [get_lib_cells *_ASAP7_75t_$::clock_vt]
     set_wire_rc -clock -layer M5
 }
 

@@ -9,15 +9,21 @@ set macro_master fakeram_256x128
 set site_name asap7sc7p5t
 set threads 8
 
-# Vt flavors in use, as the cell names end (L = LVT, R = RVT)
+# Vt flavors of the logic, as the cell names end (L = LVT, R = RVT).
+# Synthesis, repair and fill use these alone.
 set vt_flavors {L R}
+
+# The clock tree's buffers are SLVT (SL): the stages from the tree on read
+# that flavor's views too (lib_flavors), and keep it out of repair.
+set clock_vt SL
+set lib_flavors $vt_flavors
 
 # Liberty files of one corner (SS, TT or FF), macro last
 proc corner_libs {corner} {
-    global lib_dir vt_flavors macro_master
+    global lib_dir lib_flavors macro_master
     set names {L LVT R RVT SL SLVT}
     set files {}
-    foreach flavor $vt_flavors {
+    foreach flavor $lib_flavors {
         set vt [dict get $names $flavor]
         lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
         lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz

@@ -168,7 +168,7 @@ foreach entry $gates {
     $gate setPlacementStatus PLACED
 }
 
-set tap_cell BUFx12f_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_$clock_vt
 dict for {region macro_region} $macro_regions {
     if {![dict exists $tap_loads $macro_region]} {
         dict set tap_loads $macro_region {}
@@ -212,9 +212,15 @@ detailed_placement
 # behind them. ring_clk gets its own small tree in the same call. With a
 # skew limit of 0 it spends no skew on purpose, and the timing repairs
 # below leave the tree alone; a limit above 0 lets them trade it.
+# Every buffer of the tree is SLVT. In LVT the tree's eight to nine levels
+# of buffers, which balance the island's 30,000 registers against the
+# channels, took 298 to 347 ps at SS against the 350 ps limit (run R07);
+# the SLVT buffers are faster by about a quarter at SS, and they are about
+# 1,000 cells of the 28% SLVT budget. Repairs keep to LVT and RVT.
+unset_dont_use [get_lib_cells BUF*_ASAP7_75t_$clock_vt]
 clock_tree_synthesis \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_$clock_vt \
+    -buf_list [lmap size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {string cat $size _ASAP7_75t_$clock_vt}] \
     -max_slew 50 \
     -max_skew 0
 report_cts -out_file $backend_dir/reports/cts.txt
@@ -259,7 +265,7 @@ proc tree_leaves {net} {
 # launch into it, which may be 0 to 12 ps at FF (aim 6 ps). The search
 # climbs up to four levels but never past a clock gate, so a gated macro
 # stays behind its gate and an ungated one on the ungated trunk.
-set lead_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set lead_cells [lmap size {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {string cat $size _ASAP7_75t_$clock_vt}]
 set lead_aim 6.0
 
 proc hang_macro {buffer net cell} {
@@ -354,7 +360,7 @@ dict for {name hanging} $hangings {
 
     # The buffer stands in the channel beside the pin, on the side away
     # from the macro, and is legalized before the search times it
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clock_macro_$name"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt] "clock_macro_$name"]
     lassign [centre [$block findInst $name]] macro_x
     set buffer_x [expr {$pin_x > $macro_x ? $pin_x + $dbu / 2 : $pin_x - 2 * $dbu}]
     $buffer setLocation $buffer_x [expr {$pin_y - $dbu}]
@@ -362,7 +368,7 @@ dict for {name hanging} $hangings {
     set buffer_net [odb::dbNet_create $block "clock_macro_net_$name"]
     [$buffer findITerm Y] connect $buffer_net
     $pin connect $buffer_net
-    hang_macro $buffer [lindex $ancestors 0] BUFx4_ASAP7_75t_L
+    hang_macro $buffer [lindex $ancestors 0] BUFx4_ASAP7_75t_$clock_vt
     dict set buffers $name $buffer
 }
 detailed_placement

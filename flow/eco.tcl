@@ -35,7 +35,7 @@ proc read_parasitics {round} {
 set lead_limit_ps 9.0
 set lead_aim_ps 5.0
 set insertion_limit_ps 340.0
-set lead_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set lead_cells [lmap size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {string cat $size _ASAP7_75t_$clock_vt}]
 
 proc clock_arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
@@ -165,6 +165,9 @@ foreach flavor $vt_flavors {
         lappend fill_cells ${name}_ASAP7_75t_$flavor
     }
 }
+
+# Gaps beside the clock buffers take fillers of their implant
+lappend fill_cells FILLER_ASAP7_75t_$clock_vt FILLERxp5_ASAP7_75t_$clock_vt
 
 for {set round 1} {$round <= $max_rounds} {incr round} {
     read_parasitics $round

@@ -51,6 +51,9 @@ foreach flavor $vt_flavors {
         lappend fill_cells ${name}_ASAP7_75t_$flavor
     }
 }
+
+# Gaps beside the clock buffers take fillers of their implant
+lappend fill_cells FILLER_ASAP7_75t_$clock_vt FILLERxp5_ASAP7_75t_$clock_vt
 filler_placement $fill_cells
 connect_supplies
 check_placement
