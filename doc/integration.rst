@@ -1,102 +1,252 @@
 Integration notes
 =================
 
-``langen_ffs`` is one flat block for the ASAP7 kit, placed between the display
-pipeline (north) and the modulator driver (south). This page gives what chip
-integration needs to place it, feed it and time it. The port protocols are in
-``doc/interface.rst``.
+``langen_ffs`` is one flat block for the ASAP7 kit, and the chip carries three
+of them, one per color. Each is placed as a 4:1 strip between the display
+pipeline (north) and the modulator driver (south). The block routes its own
+signals and grid on M1 to M7, and the chip's M8 and M9 grid and wires run over
+it. This page gives what chip integration needs to place, feed, clock and time
+the block. The port protocols are in the Langen-FFS interface.
 
 Outline and pins
 ----------------
 
-The block is a 4:1 strip. Its core is sized by the flow at 52% utilization
-from the standard-cell area, so the outline follows the netlist. For the
-design as it stands (run R04) the core is 637.2 x 159.3 um inside a 1.08 um
-margin, so the die is 639.36 x 161.46 um.
+The die is 639.36 x 161.46 um, with the origin at its lower left corner. The
+core is 637.2 x 159.3 um inside a 1.08 um margin. The outline was fixed at RTL
+freeze (Langen-FFS specification, section Floorplan) and does not follow later
+layouts.
 
-=========  ==========================================================
-edge       pins
-=========  ==========================================================
-north      ``clk`` at the middle; ``rst_n``, ``tgt_*`` within 30 um of
-           the middle
-south      ``phs_*`` within 30 um of the middle
-west       ``ring_clk``, ``rst_ring_n``, ``ring_sel``, ``ring_in``,
-           ``ring_out``, ``scan_en``, ``scan_in[8:0]``,
-           ``scan_out[8:0]``
-=========  ==========================================================
+Signal pins are 0.024 um wide and 0.084 um deep, one every 0.096 um. The
+target port and ``clk`` are on M5 on the north edge, the phase port on M5 on
+the south edge, and the ring, reset and scan pins on M4 on the west edge.
+``clk`` is at the middle of the north edge. The table below is generated from
+the final layout by ``scripts/pin_table.py`` (run R07). ``make views`` writes
+it again as ``build/backend/handoff/langen_ffs.pins.rst``, and
+``doc/pins.rst`` is its committed copy. The pin positions are set by the
+floorplan script, so a new layout keeps them unless the floorplan changes.
 
-Signal pins are on M4 and M5. Signals route on M1 to M7 inside the block. The chip may route over the block on M8
-and M9 only.
+.. include:: pins.rst
 
-Power
------
+Supply and IR drop
+------------------
 
-The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um, VDD
-and VSS alternating. Below them the grid has M5 and M6 straps over the whole
-core, which also cross the macros' M4 supply pins, and M1/M2 rails.
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, listed in the
+table above. They run the height of the core, 0.544 um wide, with the straps of
+each net 10.8 um apart and the two nets alternating 5.4 um apart. Below them
+the grid has M5 and M6 straps over the whole core, which also join the macros'
+M4 supply pins, and M1 and M2 rails (Langen-FFS specification, section Power
+grid).
 
-The chip's M8 and M9 grid feeds the M7 straps where they cross. For the IR
-analysis we assume chip M8 straps of each net every 10.8 um (VDD and VSS
-alternating 5.4 um apart), the first VDD strap 2.7 um above the core's lower
-edge, and a feed point wherever an M8 strap crosses an M7 strap of its own
-net. ``flow/power_sources.py`` writes those points for sign-off. A coarser
-chip grid raises the block's drop, and the requirement's 3% per rail is then
-shared between the chip grid and the block.
+The chip feeds the straps from its M8 grid, with a via stack wherever an M8
+strap crosses an M7 strap of its own net. For the block's IR analysis we
+assume chip M8 straps of each net every 10.8 um, VDD and VSS alternating
+5.4 um apart, with the first VDD strap 2.7 um above the core's lower edge.
+``flow/power_sources.py`` writes those crossings from the final DEF as the
+sign-off feed points (``signoff/langen_ffs.power.toml``).
 
-Each macro is counted at 3 mW, an estimate, on top of the simulated cell
-power.
+The requirement allows 3% of the supply per rail, and the chip's drop down to
+the crossings adds to the block's own. The block's share is its drop from the
+feed points, and the chip's grid gets the rest:
 
-Clocks and resets
------------------
+==========================================  ===============================
+share                                       per rail (run R07)
+==========================================  ===============================
+block, from the M8 crossings to the cells    0.46% (3.2 mV of 0.7 V)
+chip, from its supply to every M8 crossing   at most 2.54% (17.8 mV)
+==========================================  ===============================
 
-``clk`` (1.0 GHz) enters at the middle of the north edge. A trunk runs east
-and west along the north band with a tap over each macro channel and a local
-tree in the island. ``ring_clk`` (100 MHz) has its own small tree from the
-west edge. The two clocks are asynchronous. Both resets are asynchronous
-inputs that reach only their own reset synchronizer, and can be driven from
-any domain.
+The block's figure counts each macro at 3 mW, an estimate, on top of the
+simulated cell power, so the chip's share is an estimate too. A chip M8 grid
+coarser than the one assumed feeds fewer crossings and raises the block's own
+drop, so the block must then be analysed again with the real crossings as its
+feed points.
 
-Each macro clock pin hangs on the register tree through a buffer of its
-own, placed and sized for a lead of about 6 ps over the registers that
-launch into the macro. Routing adds lead, so the ECO stage measures it again
-on extracted wires and puts a second buffer in series on each macro that
-still leads by more than 9 ps at FF (five macros in R07).
+Clocks
+------
+
+``clk`` (1.0 GHz) enters at the middle of the north edge. A trunk runs east and
+west along the north band with a tap over each macro channel and a local tree
+in the island, and each macro clock pin hangs on the tree through a buffer of
+its own (Langen-FFS specification, section Clocking). ``ring_clk`` (100 MHz)
+has its own small tree from the west edge. The two clocks are asynchronous.
 
 The clock report (``build/backend/handoff/langen_ffs.clock.txt``, written by
-``scripts/clock_report.tcl``) gives the arrival at each of the twenty macro
-clock pins at SS and FF, and the insertion and skew over all flops and
-macros.
+``make clock-report``) gives, at SS and FF, for each clock the number of flops
+and macros, the insertion from the clock pin to every flop and macro clock pin
+(least, greatest and mean), the skew over both and the tree skew over the flops
+alone. It then lists the arrival at each of the twenty macro clock pins and
+its lead over the registers that launch into it, and ends with a PASS or FAIL
+line against the targets. Arrivals are taken midway between early and late.
+The figures below are from run R07, whose tree was LVT. The next layout uses
+SLVT clock buffers, so its figures will differ, and the report then holds the
+current ones.
 
-Timing budgets
---------------
+============  ======  ==============  ========  =====================
+clock         corner  insertion, ps   mean, ps  macro clock pins, ps
+============  ======  ==============  ========  =====================
+``clk``       SS      298.0 to 346.8  313.4     298.0 to 346.8
+``clk``       FF      180.5 to 209.2  192.7     183.4 to 209.2
+``ring_clk``  SS      73.0 to 75.3    74.2
+``ring_clk``  FF      42.2 to 43.9    43.2
+============  ======  ==============  ========  =====================
 
-The SDCs in ``constraints/`` count port delays from the mean clock arrival
-at the block's registers. The block takes 400 ps outside it on the target
-port and 450 ps on the phase port, in both directions, and 5 ns on the ring
-ports against ``ring_clk``. In scan shift every port has 3 ns against the
-10 ns shift clocks. Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_R``
-(clocks by ``BUFx4_ASAP7_75t_R``), and every output sees 5 fF.
+The port budgets count from the mean arrival at the block's registers, not
+from its clock pin. A chip register that sends to or receives from the block
+must therefore see its clock about one mean insertion later than the block's
+``clk`` pin does, 313 ps at SS and 193 ps at FF in R07. Where the chip's
+clock to such a register arrives later than that, the difference comes out of
+the 400 ps and 450 ps outside the block at SS. Where it arrives earlier, the
+chip's data can change before the block's registers have taken the previous
+beat, and the difference must be made up as hold delay at FF. The same holds
+for ``ring_clk`` against the 5 ns ring budget, where the 74 ps of insertion
+is small. The three copies of the block have the same insertion, so one chip
+latency serves all three.
+
+Port budgets
+------------
+
+The constraints are by mode (``constraints/langen_ffs.func.sdc`` and
+``constraints/langen_ffs.shift.sdc``), and sign-off holds them to the limits
+in ``signoff/langen_ffs.limits.toml``. A budget is the time taken outside the
+block, counted from the mean clock arrival at the block's registers, and the
+least is 0 ps everywhere.
+
+================================  ==========  ========================  ================
+ports                             clock       func                      shift (10 ns)
+================================  ==========  ========================  ================
+``tgt_*``, in and out             clk         400 ps                    3 ns
+``phs_*``, in and out             clk         450 ps                    3 ns
+``ring_sel``, ``ring_in``,        ring_clk    5 ns                      3 ns
+``ring_out``
+``scan_en``                       clk         held at 0                 held at 1
+``scan_in[7:0]``,                 clk         no budget, wires bound    3 ns
+``scan_out[7:0]``                             to 1 ns, no hold check
+``scan_in[8]``, ``scan_out[8]``   ring_clk    as above                  3 ns
+``rst_n``, ``rst_ring_n``         none        wires to the reset        as in func
+                                              synchronizers bound to
+                                              1 ns, no hold check
+================================  ==========  ========================  ================
+
+In shift both clocks run at 10 ns. The inputs are assumed to be driven by
+``BUFx2_ASAP7_75t_R`` (the clocks by ``BUFx4_ASAP7_75t_R``), and every output
+sees 5 fF.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain, and either can be driven from any domain.
+Seen at the ports, a reset of one domain alone does the following (Langen-FFS
+interface, section Resets):
+
+================  ===============================  ====================================
+reset alone       while it is low                  after it rises
+================  ===============================  ====================================
+``rst_n``         ``tgt_ready``, ``phs_valid``     The core leaves reset on the second
+                  and ``phs_first`` fall at once   ``clk`` edge, and a transfer in the
+                  and stay low, so no beat moves   first cycle after ``rst_n`` rises is
+                  on either port.                  not taken. The frame, solve and
+                  ``phs_data`` holds its last      output that were running are
+                  value. The ring is unaffected.   abandoned, and the next output frame
+                                                   starts with ``phs_first``. The
+                                                   eigenvalue grid is no longer valid,
+                                                   so a target frame is dropped (with
+                                                   ``err_no_eig``) until an eigenvalue
+                                                   frame is loaded again.
+``rst_ring_n``    ``ring_out`` falls at once and   The ring registers hold their
+                  stays low, and the ring takes    defaults. The core sees the ring
+                  no frame. The core ports are     leave reset and fetches the defaults
+                  unaffected, and a running        in a new exchange, within about
+                  solve finishes with the          100 ``clk`` cycles, so the next
+                  configuration it took.           solve uses them unless the host
+                                                   writes the ring again.
+================  ===============================  ====================================
 
 Hand-off views
 --------------
 
-``make handoff`` writes them under ``build/backend/handoff/``:
+``make handoff`` builds every view from the routed database under
+``build/backend/handoff/``, except the clock report, which comes from ``make
+clock-report``. None of them is committed.
 
-========================  ================================================
-file                      contents
-========================  ================================================
-``langen_ffs.gds``        layout, kit cells as instances, macros as
-                          black boxes
-``langen_ffs.lef``        abstract
-``langen_ffs_SS.lib``,    timing models, one corner per session
+========================  =====================  ========================================
+file                      make target            contents
+========================  =====================  ========================================
+``langen_ffs.gds``        ``make gds``           layout, with the kit's cells as
+                                                 instances and the macros as empty cells
+``langen_ffs.lef``        ``make views``         abstract: pins, supply straps and
+                                                 obstructions
+``langen_ffs_SS.lib``,    ``make views``         timing models, one corner a session
+``langen_ffs_TT.lib``,
 ``langen_ffs_FF.lib``
-``langen_ffs.v``          final netlist
-``langen_ffs.spef``       parasitics of the final layout
-``langen_ffs.func.sdc``,  constraints by mode
-``langen_ffs.shift.sdc``
-``langen_ffs.clock.txt``  clock report, macro clock pins at SS and FF
-========================  ================================================
+``langen_ffs_SS.spef``,   ``make views``         parasitics of the final layout, one
+``langen_ffs_TT.spef``,                          file a corner
+``langen_ffs_FF.spef``
+``langen_ffs.v``          ``make finish``        final netlist, with the scan chains,
+                                                 without taps, fill and decap cells
+``langen_ffs.pins.rst``   ``make views``         pin table, committed as ``doc/pins.rst``
+``langen_ffs.func.sdc``,  ``make handoff-sdc``   constraints of each mode as the routed
+``langen_ffs.shift.sdc``                         block resolves them
+``langen_ffs.clock.txt``  ``make clock-report``  clock report
+========================  =====================  ========================================
 
-The timing models are written from an SDC without ``set_driving_cell``, so
-the clock port's driver is not counted into every arc. The SRAM macros have a
-typical-only timing view, so every figure that rests on them is an estimate.
+Each timing model is written by ``flow/views.tcl`` in a session that has only
+its own corner's libraries loaded, because with several corners loaded the
+fast model takes the slow clock-to-output and hides hold misses at the chip.
+The session reads the functional constraints without ``set_driving_cell``,
+which the model would otherwise count into every arc, and leaves ``scan_en``
+free, so that one model holds both the functional and the shift arcs. The
+session first checks that every cell of the layout has a view at its corner,
+so a change of Vt flavor cannot leave cells untimed. The models' setup and
+hold checks at the inputs include the block's 5% OCV. Their clock-to-output
+arcs are the corner's plain delays (in R07, 517 ps from ``clk`` to ``phs_valid`` at
+SS), so the chip's own derates apply to them as to its cells. No path from
+or to a port passes through a macro (checked on R07's layout).
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+parasitics (in R07 they differ only in the last digit of a few hundred values)
+and are named by corner so that each is read with its own corner. The hand-off SDCs are written by ``flow/handoff_sdc.tcl`` as
+sign-off reads the modes, with ``scan_en`` held by case analysis. The port
+delays name a register clock pin whose arrival, on extracted wires, is nearest
+the mean at both SS and FF (``-reference_pin``). They time the block alone or
+flat with its netlist and SPEF, and the names inside the block do not exist
+at the chip's level when it uses the models.
+
+The abstract keeps the pins of the router's abstract and replaces its
+obstructions, which covered the whole die on every layer in use, the pins
+included, and also listed the implant layers. ``flow/views.tcl`` writes them
+again so that each layer reads as follows:
+
+============  ========================================================================
+layer         in the abstract
+============  ========================================================================
+M1 to M3, M6  obstructed over the whole die
+M4            obstructed except an opening around each of the 24 west-edge pins
+M5            obstructed except openings around the 136 north and south pins
+M7            obstructed except an opening around each supply strap (the ``VDD`` and
+              ``VSS`` pins, 59 straps each)
+M8, M9        free for the chip
+============  ========================================================================
+
+Each opening is the pin shape grown by 0.072 um, the layer's spacing to wide
+metal, so that a chip wire or via ending on the pin keeps its spacing to the
+obstruction. Openings around neighbouring pins of a bus merge. The script
+stops if any wire of another net lies in an opening, where the chip could not
+see it. No via layer is listed, because with M1 to M7 closed no via below V7
+can be used, and V7 lands on the straps. The implant layers are left out, so
+the abstract does not change with the cells' Vt flavors.
+
+The SRAM macro ``fakeram_256x128`` has no layout in the kit, so it stays a
+black box in the GDS, an empty cell of that name in each of the twenty places.
+The chip must merge the memory's own layout into those cells.
+
+Estimates
+---------
+
+The macro has a typical view only. The block's own setup and hold slack on
+paths into and out of the macros, at SS and at FF, rests on that view, with
+10% of derate in place of the corner's own figures, and is an estimate. The
+50 ps of hold that every macro input needs, which sets the macro clock lead
+and the hold buffers, comes from the same view. The IR drop and the chip's share
+of it rest on the 3 mW per macro estimate. The models' arcs and the clock
+insertion do not rest on either, apart from the macros' clock pin loads.

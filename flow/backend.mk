@@ -14,21 +14,24 @@ BACKEND_SETTINGS := $(FLOW_SETTINGS) flow/backend_common.tcl tools/backend.mk fl
 FINAL := $(BACKEND)/final.def
 KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco finish gds views handoff-sdc final-image handoff power-sources \
-    clock-report check-hold-cells check-vt scan-flush backend-checks backend-check-cases clean-backend
+.PHONY: cts route eco finish gds views handoff-sdc final-image floorplan-image handoff power-sources \
+    clock-report check-hold-cells check-vt scan-flush backend-checks backend-check-cases clean-backend \
+    hold-cells-report
 
 cts: $(BACKEND)/cts.def
 route: $(BACKEND)/route.def
 eco: $(BACKEND)/eco.def
 finish: $(FINAL)
 gds: $(HANDOFF)/$(TOP).gds
-views: $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_FF.lib $(HANDOFF)/$(TOP).lef
+views: $(foreach corner,SS TT FF,$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
+    $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pins.rst
 handoff-sdc: $(HANDOFF)/$(TOP).func.sdc $(HANDOFF)/$(TOP).shift.sdc
 final-image: $(BACKEND)/reports/$(TOP)_routed.png
+floorplan-image: $(BACKEND)/reports/$(TOP)_floorplan.png
 power-sources: $(BACKEND)/power_sources.toml
 # The clock report, a hand-off file too, comes from the clock-report check,
 # which fails on a missed target after writing it
-handoff: finish gds views handoff-sdc final-image power-sources
+handoff: finish gds views handoff-sdc final-image floorplan-image power-sources
 backend-checks: clock-report check-hold-cells check-vt scan-flush
 
 # Run a step with its log, and show the end of the log when it fails
@@ -73,18 +76,33 @@ $(HANDOFF)/$(TOP).gds: $(FINAL) flow/gds.py
 	$(call backend_run,gds,$(GDS_TOOL) -rd design=$(TOP) -rd def_file=$(FINAL) -rd lef_files="$(GDS_LEFS)" \
 	    -rd cell_gds="$(GDS_CELLS)" -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd out_file=$@ -r flow/gds.py)
 
-# Timing views one corner a session; the SS session also writes the
-# abstract and the parasitics
-$(HANDOFF)/$(TOP)_%.lib: $(FINAL) flow/views.tcl $(FUNC_SDC) $(BACKEND_SETTINGS)
+# Timing views one corner a session: each writes its corner's Liberty and
+# SPEF, and the SS session the abstract too
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(FINAL) flow/views.tcl $(FUNC_SDC) $(BACKEND_SETTINGS)
 	$(call backend_run,views_$*,env VIEW_CORNER=$* $(VIEWS_TOOL) flow/views.tcl)
 
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).spef: $(HANDOFF)/$(TOP)_SS.lib
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_SS.lib
+	@test -f $@ || (echo "$@ comes from the SS views session: remove $< and run make views"; exit 1)
+
+# The final netlist comes from the finish stage
+$(HANDOFF)/$(TOP).v: $(FINAL)
+	@test -f $@ || (echo "$@ comes from the finish stage: remove $(FINAL) and run make finish"; exit 1)
+
+# Pin table from the final DEF; doc/pins.rst is its committed copy
+$(HANDOFF)/$(TOP).pins.rst: $(FINAL) scripts/pin_table.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/pin_table.py $(FINAL) $@
 
 $(HANDOFF)/$(TOP).%.sdc: $(FINAL) flow/handoff_sdc.tcl constraints/$(TOP).%.sdc $(BACKEND_SETTINGS)
 	$(call backend_run,sdc_$*,env SDC_MODE=$* $(HANDOFF_SDC_TOOL) flow/handoff_sdc.tcl)
 
 $(BACKEND)/reports/$(TOP)_routed.png: $(FINAL) flow/final_image.tcl
 	$(call backend_run,final_image,$(FINAL_IMAGE_TOOL) flow/final_image.tcl)
+
+# Floorplan picture: logic cells, macros by group, channels and island
+$(BACKEND)/reports/$(TOP)_floorplan.png: $(FINAL) flow/floorplan_image.py
+	$(call backend_run,floorplan_image,$(FLOORPLAN_IMAGE_TOOL) -rd def_file=$(FINAL) -rd lef_files="$(GDS_LEFS)" \
+	    -rd out_file=$@ -r flow/floorplan_image.py)
 
 # IR feed points for sign-off's [power] sources
 $(BACKEND)/power_sources.toml: $(FINAL) flow/power_sources.py
@@ -97,6 +115,11 @@ clock-report: $(FINAL)
 
 check-hold-cells: $(FINAL)
 	python3 scripts/check_hold_cells.py $(FINAL) $(BACKEND)/hold_cells/*.txt
+
+# Endpoints served by the ECO's hold buffers, by macro and module
+hold-cells-report: $(FINAL)
+	$(call backend_run,hold_cells_report,env HOLD_STAGES=eco HOLD_REPORT=$(BACKEND)/reports/hold_cells_eco.txt $(HOLD_REPORT_TOOL) scripts/hold_cells_report.tcl)
+	@sed -n 1,12p $(BACKEND)/reports/hold_cells_eco.txt
 
 check-vt: $(FINAL)
 	python3 scripts/check_vt.py $(FINAL)

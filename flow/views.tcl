@@ -1,6 +1,6 @@
-# Timing view of one corner (VIEW_CORNER), and at SS the abstract and
-# parasitics. One corner a session, because with several loaded the fast
-# view takes the slow clock-to-output.
+# Timing view and parasitics of one corner (VIEW_CORNER: SS, TT or FF), and
+# in the SS session the abstract. One corner a session, because with several
+# loaded the fast view takes the slow clock-to-output.
 
 source flow/backend_common.tcl
 set corner $::env(VIEW_CORNER)
@@ -16,9 +16,34 @@ foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 read_def $backend_dir/final.def
+set block [ord::get_db_block]
+
+# Every cell with signal pins needs a view at this corner, whichever Vt
+# flavors the layout holds
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+set untimed {}
+dict for {name master} $masters {
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+        }
+    }
+    if {$signal_pins && ![llength [get_lib_cells -quiet */$name]]} {
+        lappend untimed $name
+    }
+}
+if {[llength $untimed]} {
+    error "no $corner view for [llength $untimed] cells: [lrange [lsort $untimed] 0 9]"
+}
 
 # The model would count the clock port's driving cell into every arc, so
-# the constraints are read without set_driving_cell.
+# the constraints are read without set_driving_cell. They are the flow's
+# variant of func, with scan_en free, so that the one model holds the shift
+# paths as well as the functional ones.
 set source [open $func_sdc]
 set lines [split [read $source] \n]
 close $source
@@ -34,13 +59,182 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 
-set spef $backend_dir/reports/views_$corner.spef
+# Parasitics. The kit has one set of extraction rules, so every corner's
+# SPEF holds the same wires.
+set spef $handoff/${design_top}_$corner.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 
 write_timing_model -library_name ${design_top}_$corner $handoff/${design_top}_$corner.lib
+
+# Abstract
+# write_abstract_lef blocks each layer in use over the whole die, pins
+# included, and then the chip's router finds no access to them. Its pins are
+# kept, and the obstructions are written again: every routing layer up to
+# the block's top layer is blocked over the die except around the block's
+# own pin shapes, signal pins and supply straps alike. Layers above stay free
+# for the chip's grid, and cut and implant layers are left out.
+proc subtract_box {boxes hole} {
+    lassign $hole hole_x1 hole_y1 hole_x2 hole_y2
+    set result {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$hole_x1 >= $x2 || $hole_x2 <= $x1 || $hole_y1 >= $y2 || $hole_y2 <= $y1} {
+            lappend result $box
+            continue
+        }
+        if {$hole_x1 > $x1} {
+            lappend result [list $x1 $y1 $hole_x1 $y2]
+        }
+        if {$hole_x2 < $x2} {
+            lappend result [list $hole_x2 $y1 $x2 $y2]
+        }
+        set middle_x1 [expr {max($x1, $hole_x1)}]
+        set middle_x2 [expr {min($x2, $hole_x2)}]
+        if {$hole_y1 > $y1} {
+            lappend result [list $middle_x1 $y1 $middle_x2 $hole_y1]
+        }
+        if {$hole_y2 < $y2} {
+            lappend result [list $middle_x1 $hole_y2 $middle_x2 $y2]
+        }
+    }
+    return $result
+}
+
 if {$corner eq "SS"} {
-    file copy -force $spef $handoff/$design_top.spef
-    write_abstract_lef -bloat_occupied_layers $handoff/$design_top.lef
+    set tool_lef $backend_dir/reports/views_abstract.lef
+    write_abstract_lef -bloat_occupied_layers $tool_lef
+
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+
+    # A hole is a pin shape grown by the layer's pitch or its spacing to wide
+    # metal, whichever is larger, because the chip's wire that ends on the
+    # pin must keep that spacing to the obstruction beside it.
+    set holes {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set clearance [expr {max([$layer getPitch], [$layer getSpacing [$die dx] [$die dx]])}]
+                dict lappend holes [$layer getName] [list \
+                    [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}] \
+                    [[$bterm getNet] getName]]
+            }
+        }
+    }
+
+    # Metal inside a hole is hidden from the chip, and may only be the
+    # pin's own wire: a shape in another net's hole must lie within a hole
+    # of its own net. The supply straps are wide, so the block's other nets
+    # keep at least the clearance from them. The signal pins are narrow, and
+    # the wires near the die edge are checked.
+    set band [expr {2 * $dbu}]
+    set intruders {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set bounds [$wire getBBox]
+        if {[$bounds xMin] > [$die xMin] + $band && [$bounds yMin] > [$die yMin] + $band
+            && [$bounds xMax] < [$die xMax] - $band && [$bounds yMax] < [$die yMax] - $band} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            set pieces {}
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set dx [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+                set dy [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+                foreach box [$via getBoxes] {
+                    lappend pieces [list [[$box getTechLayer] getName] \
+                        [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                }
+            } else {
+                lappend pieces [list [[$shape getTechLayer] getName] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+            foreach piece $pieces {
+                lassign $piece layer piece_x1 piece_y1 piece_x2 piece_y2
+                if {![dict exists $holes $layer]} {
+                    continue
+                }
+                set foreign 0
+                set own 0
+                foreach hole [dict get $holes $layer] {
+                    lassign $hole x1 y1 x2 y2 owner
+                    if {$owner eq [$net getName]} {
+                        if {$piece_x1 >= $x1 && $piece_x2 <= $x2 && $piece_y1 >= $y1 && $piece_y2 <= $y2} {
+                            set own 1
+                        }
+                    } elseif {$piece_x1 < $x2 && $piece_x2 > $x1 && $piece_y1 < $y2 && $piece_y2 > $y1} {
+                        set foreign 1
+                    }
+                }
+                if {$foreign && !$own} {
+                    lappend intruders "[$net getName] on $layer at $piece_x1 $piece_y1"
+                }
+            }
+        }
+    }
+    if {[llength $intruders]} {
+        error "abstract: [llength $intruders] wires beside pins: [lrange $intruders 0 9]"
+    }
+
+    set channel [open $tool_lef]
+    set text [read $channel]
+    close $channel
+    set obs_at [string first "\n  OBS\n" $text]
+    if {$obs_at < 0} {
+        error "abstract: no obstructions in $tool_lef"
+    }
+
+    # Supply pins are the top layer's straps
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        if {![regexp "\n  PIN $name\n(.*?)\n  END $name\n" $text -> pin]
+            || ![regexp "USE (POWER|GROUND) ;" $pin]
+            || ![regexp "LAYER $max_routing_layer ;\\s+RECT" $pin]} {
+            error "abstract: supply pin $name has no $max_routing_layer shapes"
+        }
+    }
+
+    set lef [open $handoff/$design_top.lef w]
+    puts -nonewline $lef [string range $text 0 $obs_at]
+    puts $lef "  OBS"
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
+            continue
+        }
+        set boxes [list $die_box]
+        if {[dict exists $holes [$layer getName]]} {
+            foreach hole [dict get $holes [$layer getName]] {
+                set boxes [subtract_box $boxes $hole]
+            }
+        }
+        puts $lef "    LAYER [$layer getName] ;"
+        foreach box [lsort -index 1 -integer [lsort -index 0 -integer $boxes]] {
+            puts $lef "      RECT [join [lmap value $box {format %.3f [expr {double($value) / $dbu}]}]] ;"
+        }
+    }
+    puts $lef "  END"
+    puts $lef "END $design_top"
+    puts $lef "END LIBRARY"
+    close $lef
 }

@@ -79,3 +79,8 @@ built = "build/backend/power_sources.toml"
 [[retimed]]
 registers = ["u_resample.*", "u_bank_wka.queue_macro*"]
 reason = "synthesis renames the resampler's D-stage registers, and the equivalence check of the placed netlist (make equivalence) proves them equal to the RTL"
+
+# The pin table in the integration notes is generated from the final DEF
+[[rebuilt]]
+committed = "doc/pins.rst"
+built = "build/backend/handoff/langen_ffs.pins.rst"
