@@ -30,7 +30,7 @@ check() {
     local start=$SECONDS
     if "$@" > "$log_dir/$key.log" 2>&1; then
         results+=("PASS $key")
-    elif grep -q "^$key[[:space:]]" signoff/pending; then
+    elif [ -f signoff/pending ] && grep -q "^$key[[:space:]]" signoff/pending; then
         results+=("MISS $key (listed in signoff/pending)")
     else
         results+=("FAIL $key")
@@ -54,6 +54,15 @@ check slvt_share make check-vt
 check scan_flush make scan-flush
 check backend_cases make backend-check-cases
 check rtl_units_and_four_state_reset bash tests/units/run_top.sh
+
+# The hold buffer report judges nothing, but must be made
+echo "== report hold_cells_report: make hold-cells-report"
+if make hold-cells-report > "$log_dir/hold_cells_report.log" 2>&1; then
+    results+=("MADE hold_cells_report (build/backend/reports/hold_cells_eco.txt)")
+else
+    results+=("FAIL hold_cells_report")
+    unlisted=$((unlisted + 1))
+fi
 
 echo
 echo "Own checks:"
