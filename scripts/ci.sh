@@ -1,41 +1,134 @@
 #!/usr/bin/env bash
-# Runs each continuous-integration step in turn, keeps going after a
-# failure, and ends with one count line.
+# Runs the continuous-integration steps in three groups side by side, keeps
+# going after a failure, and ends with one count line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 
+runners=(tests/units/run_*.sh)
+flow_name="flow through placement"
+placed_names=("floorplan and scan check" "floorplan check on bad inputs"
+              "equivalence of the placed netlist" "early sign-off on the placed design")
+steps=("model tests")
+for runner in "${runners[@]}"; do
+    steps+=("unit bench $(basename "$runner" .sh)")
+done
+steps+=("sign-off function checks" "$flow_name" "${placed_names[@]}")
+
+# The placed design, as the Makefile names it. The steps that read it get it
+# with make -o, so that none of them walks the flow's stamps while another
+# does.
+placed=build/flow/detail_place.def
+
+# Core shares. The flow's tools run 8 threads, and the flow and the checks
+# after it stay unpinned, since they make the longest chain. The sign-off
+# command takes every core that it may use, and the bench builds run make
+# with up to 8 jobs, so the function checks and the benches share the cores
+# that the flow leaves.
+flow_threads=8
+mapfile -t cpus < <(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)), sep="\n")')
+side_cores=()
+if [ "${#cpus[@]}" -ge $((flow_threads + 4)) ]; then
+    spare=$(IFS=,; echo "${cpus[*]:flow_threads}")
+    side_cores=(taskset -c "$spare")
+fi
+
+slug() {
+    echo "$1" | tr -c 'a-z0-9\n' '_'
+}
+
+# One step: output to its own log, result to a file that the count reads
 step() {
     local name=$1
     shift
+    local file
+    file=$logs/$(slug "$name")
     echo "== $name"
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "== $name: passed in $((SECONDS - start)) s"
+    local result=passed
+    "$@" > "$file.log" 2>&1 || result=failed
+    local seconds=$((SECONDS - start))
+    echo "$result $seconds" > "$file.result"
+    if [ $result = passed ]; then
+        echo "== $name: passed in $seconds s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "== $name: FAILED in $((SECONDS - start)) s"
+        echo "== $name: FAILED in $seconds s (log $file.log)"
+        return 1
     fi
 }
 
-step "model tests" python3 model/test_model.py
-for runner in tests/units/run_*.sh; do
-    step "unit bench $(basename "$runner" .sh)" bash "$runner"
+refuse() {
+    echo "not run: $*"
+    return 1
+}
+
+# Model tests and unit benches
+benches() {
+    step "model tests" "${side_cores[@]}" python3 model/test_model.py
+    for runner in "${runners[@]}"; do
+        step "unit bench $(basename "$runner" .sh)" "${side_cores[@]}" bash "$runner"
+    done
+}
+
+# Sign-off function checks (mutants, coverage)
+function_checks() {
+    step "sign-off function checks" "${side_cores[@]}" make signoff-function
+}
+
+# Flow, then the checks on the placed design side by side
+flow_chain() {
+    local reason=""
+    if ! step "$flow_name" make place image; then
+        reason="the $flow_name failed"
+    elif [ ! -f "$placed" ]; then
+        reason="the flow left no $placed"
+    fi
+    local targets=(check-floorplan check-floorplan-cases equivalence signoff-early)
+    local index
+    for index in "${!placed_names[@]}"; do
+        if [ -n "$reason" ]; then
+            step "${placed_names[index]}" refuse "$reason"
+        else
+            step "${placed_names[index]}" make -o "$placed" "${targets[index]}" &
+        fi
+    done
+    wait
+}
+
+start=$SECONDS
+benches &
+function_checks &
+flow_chain &
+wait
+echo "== all groups ended in $((SECONDS - start)) s"
+
+# Count, with the end of each failed step's log
+passed=0
+failed=0
+failures=()
+for name in "${steps[@]}"; do
+    file=$logs/$(slug "$name")
+    result=$(cut -d " " -f 1 "$file.result" 2>/dev/null)
+    if [ "$result" = passed ]; then
+        passed=$((passed + 1))
+        continue
+    fi
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== end of $file.log"
+    if [ -f "$file.log" ]; then
+        tail -n 40 "$file.log"
+    else
+        echo "no log: the step did not run"
+    fi
 done
-step "sign-off function checks" make signoff-function
-step "flow through placement" make place image
-step "floorplan and scan check" make check-floorplan
-step "floorplan check on bad inputs" make check-floorplan-cases
-step "equivalence of the placed netlist" make equivalence
-step "early sign-off on the placed design" make signoff-early
 
 if [ $failed -ne 0 ]; then
-    echo "failed: ${failures[*]}"
+    list=$(printf "%s, " "${failures[@]}")
+    echo "failed: ${list%, }"
 fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
