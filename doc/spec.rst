@@ -366,3 +366,106 @@ Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
 chains never mix clocks: eight chains on ``clk`` (``scan_in[7:0]``) and one on
 ``ring_clk`` (``scan_in[8]``). The RTL has the scan ports with ``scan_out``
 tied low, and the flow stitches the chains.
+
+Planned size
+------------
+
+The requirement estimated about 48,000 standard cells, 6,500 to 8,000 um2
+after layout. The first synthesis of the full design (run R01, ``LANES`` = 2,
+the smallest setting) gave 127,767 cells and 19,626 um2, and the breakdown
+shows where the estimate went wrong:
+
+==================  ==========  =========
+unit                cells       registers
+==================  ==========  =========
+transform engine    76,175      22,266
+warper              12,029      1,847
+resampler           8,379       1,066
+phase output        4,298       718
+rest                about 27k   about 6,350
+==================  ==========  =========
+
+The transform engine alone is one and a half times the whole estimate. Its
+arithmetic (24-bit components, rounding after every radix-2 stage, two
+points a cycle) puts a floor near 45,000 cells under any pipelined FFT of
+this kind, and ``LANES`` is already at its minimum. The planned size is
+therefore corrected to the measured one, with the function unchanged:
+
+=====================  ===========  ==========  =========================
+item                   cells        area um2    source
+=====================  ===========  ==========  =========================
+requirement estimate   about 48k    6.5k to 8k  requirement
+first synthesis        127,767      19,626      R01
+scan swap              \+ 0         \+ 12%      scan flops are larger
+clock tree, repair     about +18k   \+ 13%      R02 to R05
+and hold buffers
+corrected plan         about 146k   24,750      used to size the core
+=====================  ===========  ==========  =========================
+
+The figures measured after each layout are in the README and ``runs/``.
+
+Floorplan
+---------
+
+The core is sized from the corrected plan at 52% utilization, macros
+included. Twenty macros of 16.72 x 84 um take 28,090 um2, so the core is
+(24,750 + 28,090) / 0.52 = 101,600 um2. At a 4:1 aspect ratio, snapped to
+the placement grid, it is 637.2 x 159.3 um, and with a 1.08 um margin the die
+is 639.36 x 161.46 um (103,231 um2). The outline is fixed from here on.
+
+The macros stand upright in one row across the middle of the strip, from
+y = 38.88 to 122.88 um, which leaves bands of about 37.5 um north and south
+for the buses, transport registers and repeaters. Their pins are all on one
+long side, so they stand in face-to-face pairs of one group, each pair
+sharing a channel for the pair's address, write data and read registers.
+Back-to-back macros stand 0.54 um apart. The row holds 334.4 um of macros,
+ten channels and the island:
+
+``channel = (637.2 - 334.4 - 4 x 0.54 - island) / 10``
+
+With the island between 60 and 75 um, the channel comes out at 22.36 um and
+the island at 74.52 um (x = 282.42 to 356.94 um). From west to east the order
+is EIG, WKA, TGT0 and TGT1, the island, TGT2 and TGT3, WKB, HGT, so each pass
+reads from one side of the island and writes to the other, and TGT sits next
+to the resampler. The ingest unit is at the island's north edge below the
+target pins, the phase unit at its south edge above the phase pins, and the
+register ring in a 40 x 20 um region at the west end of the north band,
+beside its pins.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the north edge. The tree has a tap at the
+top of each channel and in each band of each column, with a copy of each
+unit's clock gate at every tap whose region holds eight or more of its
+registers, so no gated branch crosses the die. The tree builder balances
+every branch below the taps. Its buffers are SLVT, since in LVT the eight to
+nine levels that balance the island's 30,000 registers against the channels
+took up to 347 ps at SS against the 350 ps limit (run R07).
+
+The targets are at most 350 ps of insertion and 80 ps of skew over every flop
+and macro clock pin, at SS and at FF.
+
+Every macro input needs 50 ps of hold at every corner (the macro has a
+typical view only) plus 8 ps of uncertainty, and there are 2,760 of them.
+A clock lead of the macro over its registers cannot give that alone: 30 ps of
+lead at FF grows to about 55 ps at SS, most of the skew budget. The hold is
+therefore split. Each macro clock hangs on its channel's tree through a
+buffer of its own, placed and sized for a lead of about 6 ps at FF, and at
+most 12 ps. Routing adds lead, so the ECO stage measures it again on
+extracted wires and puts a second buffer in series where it exceeds 9 ps.
+Hold repair then buffers each input that still misses. Hold buffers, shift
+mode's included, must stay under 10% of the standard-cell area.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps (0.12 um every 2.16 um) and M6 straps
+(0.288 um every 4.32 um) over the whole core, and M7 straps (0.544 um every
+10.8 um) that are the block's supply pins. The macros' M4 supply pins join
+the grid through M5. The chip's M8 and M9 grid feeds the M7 straps where they
+cross, and those crossings are the IR analysis's sources. The limit is 3% of
+the supply per rail, counting each macro at 3 mW. We take the block's share
+as its drop from those feed points, with the chip's M8 grid assumed at the
+M7 pitch (``doc/integration.rst``); a coarser chip grid takes its share from
+the same 3%.
