@@ -137,8 +137,8 @@ signoff-function:
 signoff-early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
-# Whole sign-off: the block to GDS with its hand-off views, the project's
-# own checks, then the sign-off command on the final layout
+# Whole sign-off: the block to GDS with its hand-off views, the sign-off
+# command on the final layout, then the project's own checks
 # (scripts/signoff.sh; SIGNOFF_JOBS sets the sign-off command's jobs)
 SIGNOFF_JOBS ?= 4
 signoff:

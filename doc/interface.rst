@@ -3,7 +3,7 @@ Langen-FFS interface
 
 This page gives what is seen at the ports of ``langen_ffs``: the pins, the
 protocols, the register ring and what happens wherever two requests meet. The
-function behind it is in ``doc/spec.rst``. A testbench can be written from these
+function behind it is in the Langen-FFS specification. A testbench can be written from these
 two pages alone.
 
 Ports
@@ -70,7 +70,7 @@ waits for the output to end, although the next frame may already be loading.
 A receiver that sees ``phs_first`` in the middle of a frame must drop the
 partial frame, which happens only after a core reset.
 
-Phase point ``(x, y)`` is ``((h q) >> 8) mod 2^16`` (``doc/spec.rst``). At
+Phase point ``(x, y)`` is ``((h q) >> 8) mod 2^16`` (Langen-FFS specification, section Phase, P6). At
 ``STEPS`` = 4 and with ``phs_ready`` high, the last phase beat comes at most
 100,000 ``clk`` cycles after the last target beat, for any frame.
 
@@ -94,7 +94,7 @@ Configuration word (written):
 bits      field            default   meaning
 ========  ===============  ========  ==========================================
 39:36     ``STEPS``        4         linearization steps, 1 to 15
-35        ``EIG_LOAD``     0         the next frame is the eigenvalue grid
+35        ``EIG_LOAD``     0         each frame is an eigenvalue grid while set
 34:32     reserved         0         ignored
 31:16     ``DISP_SCALE``   0x2000    displacement scale ``d``, u4.12
 15:0      ``PHASE_SCALE``  0x0100    phase scale ``q``, u8.8

@@ -9,7 +9,7 @@ ring (``ring_clk``), and holds its grids in twenty 256x128 single-port SRAMs.
 This page is the specification that the RTL, the reference model
 (``model/ffs_model.py``) and the testbench are written from. The port-level
 view, with every register and every case where two requests meet, is in
-``doc/interface.rst``.
+the Langen-FFS interface.
 
 Operation
 ---------
@@ -354,7 +354,7 @@ Clocks, resets and modes
 
 ``clk`` and ``ring_clk`` are asynchronous. Every crossing is a two-flop
 synchronizer (``ffs_sync``) or data held stable under the four-phase handshake
-(``doc/interface.rst``). Each reset input is asserted asynchronously and
+(Langen-FFS interface). Each reset input is asserted asynchronously and
 released through ``ffs_reset_sync`` in its own domain. All other flops reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset.
 ``tgt_ready``, ``phs_valid`` and ``phs_first`` are ANDed with the core's
@@ -418,13 +418,14 @@ y = 38.88 to 122.88 um, which leaves bands of about 37.5 um north and south
 for the buses, transport registers and repeaters. Their pins are all on one
 long side, so they stand in face-to-face pairs of one group, each pair
 sharing a channel for the pair's address, write data and read registers.
-Back-to-back macros stand 0.54 um apart. The row holds 334.4 um of macros,
-ten channels and the island:
+Back-to-back macros stand 0.54 um apart, at eight joints. The row holds
+334.4 um of macros, those joints, ten channels and the island:
 
-``channel = (637.2 - 334.4 - 4 x 0.54 - island) / 10``
+``channel = (637.2 - 334.4 - 8 x 0.54 - island) / 10``
 
-With the island between 60 and 75 um, the channel comes out at 22.36 um and
-the island at 74.52 um (x = 282.42 to 356.94 um). From west to east the order
+With the island between 60 and 75 um this gives channels of about 22.4 um
+and an island of about 74.5 um. Snapped to the placement grid, the channels
+are 22.36 um and the island 74.52 um (x = 282.42 to 356.94 um). From west to east the order
 is EIG, WKA, TGT0 and TGT1, the island, TGT2 and TGT3, WKB, HGT, so each pass
 reads from one side of the island and writes to the other, and TGT sits next
 to the resampler. The ingest unit is at the island's north edge below the
@@ -467,5 +468,5 @@ the grid through M5. The chip's M8 and M9 grid feeds the M7 straps where they
 cross, and those crossings are the IR analysis's sources. The limit is 3% of
 the supply per rail, counting each macro at 3 mW. We take the block's share
 as its drop from those feed points, with the chip's M8 grid assumed at the
-M7 pitch (``doc/integration.rst``); a coarser chip grid takes its share from
+M7 pitch (Langen-FFS integration notes, section Supply and IR drop); a coarser chip grid takes its share from
 the same 3%.

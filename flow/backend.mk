@@ -29,9 +29,8 @@ handoff-sdc: $(HANDOFF)/$(TOP).func.sdc $(HANDOFF)/$(TOP).shift.sdc
 final-image: $(BACKEND)/reports/$(TOP)_routed.png
 floorplan-image: $(BACKEND)/reports/$(TOP)_floorplan.png
 power-sources: $(BACKEND)/power_sources.toml
-# The clock report, a hand-off file too, comes from the clock-report check,
-# which fails on a missed target after writing it
-handoff: finish gds views handoff-sdc final-image floorplan-image power-sources
+handoff: finish gds views handoff-sdc final-image floorplan-image power-sources \
+    $(HANDOFF)/$(TOP).clock.txt
 backend-checks: clock-report check-hold-cells check-vt scan-flush
 
 # Run a step with its log, and show the end of the log when it fails
@@ -108,10 +107,19 @@ $(BACKEND)/reports/$(TOP)_floorplan.png: $(FINAL) flow/floorplan_image.py
 $(BACKEND)/power_sources.toml: $(FINAL) flow/power_sources.py
 	python3 flow/power_sources.py $(FINAL) $@
 
-# Clock report: a hand-off file, and a check of insertion, skew and lead
-clock-report: $(FINAL)
-	$(call backend_run,clock_report,env CLOCK_STAGE=final $(CLOCK_REPORT_TOOL) scripts/clock_report.tcl)
-	@grep "clock report:" $(HANDOFF)/$(TOP).clock.txt
+# Clock report: a hand-off file whatever its verdict, and a check of
+# insertion, skew and lead. A missed target fails only the clock-report
+# check; a report without its verdict line fails here.
+$(HANDOFF)/$(TOP).clock.txt: $(FINAL) scripts/clock_report.tcl
+	@mkdir -p $(BACKEND_LOGS)
+	@rm -f $@
+	@echo "clock report: env CLOCK_STAGE=final $(CLOCK_REPORT_TOOL) scripts/clock_report.tcl"
+	-@env CLOCK_STAGE=final $(CLOCK_REPORT_TOOL) scripts/clock_report.tcl > $(BACKEND_LOGS)/clock_report.log 2>&1
+	@grep -q "^clock report: \(PASS\|FAIL\)$$" $@ 2>/dev/null || (tail -30 $(BACKEND_LOGS)/clock_report.log; rm -f $@; exit 1)
+
+clock-report: $(HANDOFF)/$(TOP).clock.txt
+	@grep "^clock report:" $<
+	@grep -q "^clock report: PASS$$" $<
 
 check-hold-cells: $(FINAL)
 	python3 scripts/check_hold_cells.py $(FINAL) $(BACKEND)/hold_cells/*.txt
