@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it
 (area and pins against the floorplan, timing across corners, clocks, power, and
-the design's own hazards). A second review of the plan added DR-18 to DR-22.
+the design's own hazards). A second review of the plan added DR-18 to DR-22, and the layout runs
+DR-23 and DR-24.
 Each row gives the failing case, its severity, the fix that is now in the
 specification, and the test or run that covers it. "Bench" names a run of the
 top-level testbench (``+test=NAME``).
@@ -166,3 +167,19 @@ top-level testbench (``+test=NAME``).
      - serious
      - The core also starts an exchange whenever its status changes.
      - bench ``boot`` (polls ``eig_valid`` before the first frame)
+   * - DR-23
+     - The plan's 48,000 cells sized the strip at 516 to 527 um, but the
+       first synthesis at ``LANES`` = 2 gave 127,767 cells, 76,175 of them
+       in the transform engine, whose arithmetic alone needs about 45,000.
+     - serious
+     - Planned size corrected to about 146,000 cells and 24,750 um2 after
+       layout, and the outline sized from it at 52% (639.36 x 161.46 um),
+       with the function unchanged.
+     - run R01; sign-off goal ``die_area_um2``
+   * - DR-24
+     - An LVT clock tree needs eight to nine levels to balance the island's
+       30,000 registers against the channels, and took 347 ps of insertion
+       at SS against 350 ps.
+     - moderate
+     - Every clock buffer SLVT, about 1,100 cells of the 28% SLVT budget.
+     - runs R07 and R08; ``make clock-report``

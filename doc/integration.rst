@@ -20,7 +20,7 @@ Signal pins are 0.024 um wide and 0.084 um deep, one every 0.096 um. The
 target port and ``clk`` are on M5 on the north edge, the phase port on M5 on
 the south edge, and the ring, reset and scan pins on M4 on the west edge.
 ``clk`` is at the middle of the north edge. The table below is generated from
-the final layout by ``scripts/pin_table.py`` (run R07). ``make views`` writes
+the final layout by ``scripts/pin_table.py`` (run R08). ``make views`` writes
 it again as ``build/backend/handoff/langen_ffs.pins.rst``, and
 ``doc/pins.rst`` is its committed copy. The pin positions are set by the
 floorplan script, so a new layout keeps them unless the floorplan changes.
@@ -49,10 +49,10 @@ the crossings adds to the block's own. The block's share is its drop from the
 feed points, and the chip's grid gets the rest:
 
 ==========================================  ===============================
-share                                       per rail (run R07)
+share                                       per rail (run R08)
 ==========================================  ===============================
-block, from the M8 crossings to the cells    0.46% (3.2 mV of 0.7 V)
-chip, from its supply to every M8 crossing   at most 2.54% (17.8 mV)
+block, from the M8 crossings to the cells    0.44% (3.1 mV of 0.7 V)
+chip, from its supply to every M8 crossing   at most 2.56% (17.9 mV)
 ==========================================  ===============================
 
 The block's figure counts each macro at 3 mW, an estimate, on top of the
@@ -77,28 +77,26 @@ and macros, the insertion from the clock pin to every flop and macro clock pin
 alone. It then lists the arrival at each of the twenty macro clock pins and
 its lead over the registers that launch into it, and ends with a PASS or FAIL
 line against the targets. Arrivals are taken midway between early and late.
-The figures below are from run R07, whose tree was LVT. The next layout uses
-SLVT clock buffers, so its figures will differ, and the report then holds the
-current ones.
+The figures below are from run R08, whose clock buffers are SLVT.
 
 ============  ======  ==============  ========  =====================
 clock         corner  insertion, ps   mean, ps  macro clock pins, ps
 ============  ======  ==============  ========  =====================
-``clk``       SS      298.0 to 346.8  313.4     298.0 to 346.8
-``clk``       FF      180.5 to 209.2  192.7     183.4 to 209.2
-``ring_clk``  SS      73.0 to 75.3    74.2
-``ring_clk``  FF      42.2 to 43.9    43.2
+``clk``       SS      228.2 to 292.9  259.7     228.2 to 277.9
+``clk``       FF      160.9 to 205.8  171.1     165.2 to 196.9
+``ring_clk``  SS      63.1 to 65.3    64.3
+``ring_clk``  FF      39.0 to 40.8    40.1
 ============  ======  ==============  ========  =====================
 
 The port budgets count from the mean arrival at the block's registers, not
 from its clock pin. A chip register that sends to or receives from the block
 must therefore see its clock about one mean insertion later than the block's
-``clk`` pin does, 313 ps at SS and 193 ps at FF in R07. Where the chip's
+``clk`` pin does, 260 ps at SS and 171 ps at FF in R08. Where the chip's
 clock to such a register arrives later than that, the difference comes out of
 the 400 ps and 450 ps outside the block at SS. Where it arrives earlier, the
 chip's data can change before the block's registers have taken the previous
 beat, and the difference must be made up as hold delay at FF. The same holds
-for ``ring_clk`` against the 5 ns ring budget, where the 74 ps of insertion
+for ``ring_clk`` against the 5 ns ring budget, where the 64 ps of insertion
 is small. The three copies of the block have the same insertion, so one chip
 latency serves all three.
 
@@ -199,13 +197,12 @@ free, so that one model holds both the functional and the shift arcs. The
 session first checks that every cell of the layout has a view at its corner,
 so a change of Vt flavor cannot leave cells untimed. The models' setup and
 hold checks at the inputs include the block's 5% OCV. Their clock-to-output
-arcs are the corner's plain delays (in R07, 517 ps from ``clk`` to ``phs_valid`` at
-SS), so the chip's own derates apply to them as to its cells. No path from
-or to a port passes through a macro (checked on R07's layout).
+arcs are the corner's plain delays (in R08, about 460 ps from ``clk`` to
+``phs_valid`` at SS into a light load), so the chip's own derates apply to them as to its cells. No path from
+or to a port passes through a macro (checked on the layout of run R07).
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
-parasitics (in R07 they differ only in the last digit of a few hundred values)
-and are named by corner so that each is read with its own corner. The hand-off SDCs are written by ``flow/handoff_sdc.tcl`` as
+parasitics, apart from rounding in the last digit, and are named by corner so that each is read with its own corner. The hand-off SDCs are written by ``flow/handoff_sdc.tcl`` as
 sign-off reads the modes, with ``scan_en`` held by case analysis. The port
 delays name a register clock pin whose arrival, on extracted wires, is nearest
 the mean at both SS and FF (``-reference_pin``). They time the block alone or

@@ -15,7 +15,8 @@ R03    ec9400e     detailed place    +18.6     0                                
 R04    eea523f     detailed route    +36.5 g   0         +9.8 g   0         7,305    146,000  24,320
 R05    d2b15b6     sign-off          +25.6 x   0         +7.6 x   0         0        145,405  24,562
 R06    1e27ffc     sign-off          +40.7 x   0         +1.4 x   0         0        146,232  24,730
-R07    e88f5d9     sign-off, clean   +27.9 x   0         +10.3 x  0         0        146,354  24,722
+R07    e88f5d9     sign-off, fail    +27.9 x   0         +10.3 x  0         0        146,354  24,722
+R08    f482e0d     sign-off, pass    +32.4 x   0         +8.2 x   0         0        146,577  24,750
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
@@ -24,8 +25,8 @@ records.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_timing_fixes.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``,
-``r06_signoff.rst``, ``r07_release_signoff.rst``.
+``r06_signoff.rst``, ``r07_release_signoff.rst``, ``r08_signoff_pass.rst``.
 
-``signoff.csv`` holds the main figures of R07, written by ``signoff run
+``signoff.csv`` holds the main figures of R08, written by ``signoff run
 --record`` (``SIGNOFF_RECORD=1 make signoff``); sign-off's record check
 judges later runs against it.
