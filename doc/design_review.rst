@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it
 (area and pins against the floorplan, timing across corners, clocks, power, and
-the design's own hazards). A second review of the plan added DR-18 to DR-22, and the layout runs
-DR-23 and DR-24.
-Each row gives the failing case, its severity, the fix that is now in the
+the design's own hazards). A second review of the plan added DR-18 to DR-22.
+The layout runs found DR-23 and DR-24, which changed the planned size, the
+outline and the clock tree, and a third review, given only the requirements
+and the corrected plan, worked its sections Planned size, Floorplan, Clocking
+and Power grid again and found DR-25 to DR-32. Each row gives the failing case, its severity, the fix that is now in the
 specification, and the test or run that covers it. "Bench" names a run of the
 top-level testbench (``+test=NAME``).
 
@@ -89,18 +91,22 @@ top-level testbench (``+test=NAME``).
        skew budget at the slow corner, and five buffers per input exceed the
        hold-cell budget.
      - serious
-     - RVT launch flops, a macro lead of at most 12 ps at FF, one buffer per
-       input, 57 ps of skew for the rest of the tree.
+     - Hold split between a macro clock lead of about 6 ps at FF (at most
+       12) and hold buffers at the inputs that still miss, within 10% of
+       the standard-cell area.
      - clock script (lead and tree skew at SS and FF), hold-cell script
    * - DR-11
      - Twenty macros, ten 12 um channels and a 75 um island are longer than
        the strip.
      - serious
-     - No halo on pin-facing edges, channel width derived from the outline
-       with a 10 um floor.
+     - Channel width derived from the outline with a 10 um floor, rows
+       1.08 um short of every macro edge, back-to-back macros 0.54 um
+       apart.
      - CI floorplan check; early sign-off tap rule
    * - DR-12
-     - The cell ceiling of the limits allows 144,000 cells after synthesis.
+     - The limits' cell ceiling is 96,000, twice the estimate, and
+       sign-off's size check allows 1.5 times it, so 144,000 cells after
+       synthesis pass.
      - minor
      - None: it is a ceiling, and the count is reported against the 48,000
        estimate.
@@ -183,3 +189,61 @@ top-level testbench (``+test=NAME``).
      - moderate
      - Every clock buffer SLVT, about 1,100 cells of the 28% SLVT budget.
      - runs R07 and R08; ``make clock-report``
+   * - DR-25
+     - The island's column (74.52 x 84 um) cannot hold the units the plan
+       centres on it: the transform engine's 22,266 registers alone take
+       about 8,100 um2 as scan flops, against 6,260 um2.
+     - serious
+     - Plan states that the island's units spread along both bands, with the
+       measured area of each region. The placer is not fenced, so the layout
+       already did this.
+     - run R09 (region areas in the specification, section Floorplan)
+   * - DR-26
+     - The requirement lets the neighbours set the strip's height. The
+       corrected plan needs 161.46 um, against about 130 um at the
+       estimate's size, and 130 um would need 78% utilization.
+     - serious
+     - None in the block: the outline is the specification's goal, fixed at
+       RTL freeze. The specification and the integration notes state the
+       height that the chip must give the strip.
+     - sign-off goal ``die_area_um2``
+   * - DR-27
+     - The core is sized with the routed cell area, so the placed design,
+       which the floorplan check reads, and the routed block give different
+       utilizations.
+     - moderate
+     - Plan states both figures and which check reads which.
+     - CI floorplan check (51.7%); sign-off placement (52.4%)
+   * - DR-28
+     - The block's share of the 3% IR limit is not given, so a block drop of
+       nearly 3% passes the block and leaves the chip nothing.
+     - moderate
+     - Block 1% (7 mV) from the M8 crossings at a stated pitch, chip 2%.
+     - sign-off ir (0.44% in R08)
+   * - DR-29
+     - The IR basis names only the macros' 3 mW each, while the flops' clock
+       pins alone draw about 25 mW.
+     - moderate
+     - Plan states that the cells' power comes from simulated activity on
+       the sustained workload, with the macros added.
+     - sign-off power (192.0 mW in R08)
+   * - DR-30
+     - "Each pass reads from one side of the island and writes to the other"
+       is false: P5 reads WKB and HGT and writes HGT, all east.
+     - minor
+     - Sentence removed.
+     - none needed
+   * - DR-31
+     - The ECO's second macro clock buffer adds at least 10 ps at FF, so a
+       lead of 9.1 to 12 ps comes out at -1.2 to +1.8 ps, not about 6.
+     - minor
+     - None in the flow, since the hold repair buffers those inputs; the
+       plan states the effect.
+     - clock report (lead -0.8 ps at ``u_bank_wka.u_sram1`` in R08)
+   * - DR-32
+     - The 0.54 um joints between back-to-back macros look like placeable
+       rows that only M3 could leave.
+     - minor
+     - None needed: rows stop 1.08 um short of every macro edge, which the
+       plan now states.
+     - CI floorplan check

@@ -17,13 +17,14 @@ freeze (Langen-FFS specification, section Floorplan) and does not follow later
 layouts.
 
 Signal pins are 0.024 um wide and 0.084 um deep, one every 0.096 um. The
-target port and ``clk`` are on M5 on the north edge, the phase port on M5 on
-the south edge, and the ring, reset and scan pins on M4 on the west edge.
-``clk`` is at the middle of the north edge. The table below is generated from
-the final layout by ``scripts/pin_table.py`` (run R08). ``make views`` writes
-it again as ``build/backend/handoff/langen_ffs.pins.rst``, and
-``doc/pins.rst`` is its committed copy. The pin positions are set by the
-floorplan script, so a new layout keeps them unless the floorplan changes.
+target port, ``clk`` and ``rst_n`` are on M5 on the north edge, the phase port
+on M5 on the south edge, and the ring port, ``ring_clk``, ``rst_ring_n`` and
+the scan pins on M4 on the west edge. ``clk`` is at the middle of the north
+edge. The table below is generated from the final layout by
+``scripts/pin_table.py`` (run R08). ``make views`` writes it again as
+``build/backend/handoff/langen_ffs.pins.rst``, and ``doc/pins.rst`` is its
+committed copy. The pin positions are set by the floorplan script, so a new
+layout keeps them unless the floorplan changes.
 
 .. include:: pins.rst
 
@@ -44,9 +45,10 @@ assume chip M8 straps of each net every 10.8 um, VDD and VSS alternating
 ``flow/power_sources.py`` writes those crossings from the final DEF as the
 sign-off feed points (``signoff/langen_ffs.power.toml``).
 
-The requirement allows 3% of the supply per rail, and the chip's drop down to
-the crossings adds to the block's own. The block's share is its drop from the
-feed points, and the chip's grid gets the rest:
+The requirement allows 3% of the supply per rail, 21 mV of the 0.7 V at
+which sign-off takes the drop, and the chip's drop down to the crossings adds
+to the block's own. The block's share is its drop from the feed points, and
+the chip's grid gets the rest:
 
 ==========================================  ===============================
 share                                       per rail (run R08)
@@ -71,7 +73,7 @@ its own (Langen-FFS specification, section Clocking). ``ring_clk`` (100 MHz)
 has its own small tree from the west edge. The two clocks are asynchronous.
 
 The clock report (``build/backend/handoff/langen_ffs.clock.txt``, written by
-``make clock-report``) gives, at SS and FF, for each clock the number of flops
+``make handoff``) gives, at SS and FF, for each clock the number of flops
 and macros, the insertion from the clock pin to every flop and macro clock pin
 (least, greatest and mean), the skew over both and the tree skew over the flops
 alone. It then lists the arrival at each of the twenty macro clock pins and
@@ -144,13 +146,17 @@ reset alone       while it is low                  after it rises
                   and ``phs_first`` fall at once   ``clk`` edge, and a transfer in the
                   and stay low, so no beat moves   first cycle after ``rst_n`` rises is
                   on either port.                  not taken. The frame, solve and
-                  ``phs_data`` holds its last      output that were running are
-                  value. The ring is unaffected.   abandoned, and the next output frame
-                                                   starts with ``phs_first``. The
-                                                   eigenvalue grid is no longer valid,
+                  ``phs_data`` is not reset and    output that were running are
+                  holds its last value. The ring   abandoned, and the next output frame
+                  keeps its configuration and      starts with ``phs_first``. The
+                  goes on taking frames.           eigenvalue grid is no longer valid,
                                                    so a target frame is dropped (with
                                                    ``err_no_eig``) until an eigenvalue
-                                                   frame is loaded again.
+                                                   frame is loaded again. The exchange
+                                                   at the end of the reset shows the
+                                                   cleared ``eig_valid``, error flags
+                                                   and ``frame_count`` in the ring's
+                                                   status word.
 ``rst_ring_n``    ``ring_out`` falls at once and   The ring registers hold their
                   stays low, and the ring takes    defaults. The core sees the ring
                   no frame. The core ports are     leave reset and fetches the defaults
@@ -164,8 +170,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed database under
-``build/backend/handoff/``, except the clock report, which comes from ``make
-clock-report``. None of them is committed.
+``build/backend/handoff/``. None of them is committed.
 
 ========================  =====================  ========================================
 file                      make target            contents
@@ -185,7 +190,7 @@ file                      make target            contents
 ``langen_ffs.pins.rst``   ``make views``         pin table, committed as ``doc/pins.rst``
 ``langen_ffs.func.sdc``,  ``make handoff-sdc``   constraints of each mode as the routed
 ``langen_ffs.shift.sdc``                         block resolves them
-``langen_ffs.clock.txt``  ``make clock-report``  clock report
+``langen_ffs.clock.txt``  ``make handoff``       clock report
 ========================  =====================  ========================================
 
 Each timing model is written by ``flow/views.tcl`` in a session that has only
@@ -198,16 +203,19 @@ session first checks that every cell of the layout has a view at its corner,
 so a change of Vt flavor cannot leave cells untimed. The models' setup and
 hold checks at the inputs include the block's 5% OCV. Their clock-to-output
 arcs are the corner's plain delays (in R08, about 460 ps from ``clk`` to
-``phs_valid`` at SS into a light load), so the chip's own derates apply to them as to its cells. No path from
-or to a port passes through a macro (checked on the layout of run R07).
+``phs_valid`` at SS into a light load), so the chip's own derates apply to
+them as to its cells. No path from or to a port passes through a macro: on the
+layout of run R09, timing paths from every input and to every output through
+the macros' 5,400 pins came out empty.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
-parasitics, apart from rounding in the last digit, and are named by corner so that each is read with its own corner. The hand-off SDCs are written by ``flow/handoff_sdc.tcl`` as
-sign-off reads the modes, with ``scan_en`` held by case analysis. The port
-delays name a register clock pin whose arrival, on extracted wires, is nearest
-the mean at both SS and FF (``-reference_pin``). They time the block alone or
-flat with its netlist and SPEF, and the names inside the block do not exist
-at the chip's level when it uses the models.
+parasitics, apart from rounding in the last digit, and are named by corner so
+that each is read with its own corner. The hand-off SDCs are written by
+``flow/handoff_sdc.tcl`` as sign-off reads the modes, with ``scan_en`` held by
+case analysis. The port delays name a register clock pin whose arrival, on
+extracted wires, is nearest the mean at both SS and FF (``-reference_pin``).
+They time the block alone or flat with its netlist and SPEF, and the names
+inside the block do not exist at the chip's level when it uses the models.
 
 The abstract keeps the pins of the router's abstract and replaces its
 obstructions, which covered the whole die on every layer in use, the pins

@@ -153,8 +153,9 @@ A core reset alone abandons any open frame, solve and output, clears
 ``eig_valid``, the core's error flags and ``frame_count``, and starts an
 exchange when it ends, so it fetches the ring's current configuration.
 ``tgt_ready``, ``phs_valid`` and ``phs_first`` fall as soon as ``rst_n`` falls
-and stay low until the core is out of reset. The output frame that was cut is
-not resumed, and the next output frame starts with ``phs_first``.
+and stay low until the core is out of reset. ``phs_data`` is not reset and
+holds its last value. The output frame that was cut is not resumed, and the
+next output frame starts with ``phs_first``.
 
 A ring reset alone returns the configuration to its defaults, clears
 ``err_ring`` and clears the ring's copy of the core status. ``ring_out`` falls

@@ -75,7 +75,8 @@ quantity       memory    format        meaning of one LSB
 =============  ========  ============  =====================================
 
 Register formats: ``DISP_SCALE`` (``d``) is u4.12 with 1.0 = 0x1000 and a
-default of 2.0, and values below 0x0100 act as 0x0100. ``PHASE_SCALE`` (``q``) is u8.8 with 1.0 = 0x0100.
+default of 2.0, and values below 0x0100 act as 0x0100. ``PHASE_SCALE`` (``q``)
+is u8.8 with 1.0 = 0x0100.
 
 Log conversion
 ~~~~~~~~~~~~~~
@@ -192,13 +193,13 @@ An eigenvalue entry ``E`` holds an exponent ``e = E[15:12]`` and a mantissa
 
 ``c = sat16(rnd(-(B M), 21 - e))``
 
-The entry for ``(kx, ky)`` is ``|1/lambda| 2^-6`` with
-``lambda = -4 sin^2(pi kx / 256) - 4 sin^2(pi ky / 128)``, and the minus sign
-of ``lambda`` is in the divider. The ``2^-6`` takes ``B`` from 2^-11 to the
-2^-5 unit of ``c``. To encode a value ``v``: ``e = floor(log2 v) + 10``,
-``M = floor(v 2^(21 - e) + 0.5)``, and if ``M`` = 4096 then ``M`` = 2048 and
-``e`` grows by one. Every nonzero entry has ``e`` in 1 to 15 and ``M`` in 2048
-to 4095, so the shift is 6 to 20. The entry for (0, 0) is zero, which drops the mean. The model's
+The entry for ``(kx, ky)`` is ``|1/lambda| 2^-6`` with ``lambda = -4 sin^2(pi
+kx / 256) - 4 sin^2(pi ky / 128)``, and the minus sign of ``lambda`` is in the
+divider. The ``2^-6`` takes ``B`` from 2^-11 to the 2^-5 unit of ``c``. To
+encode a value ``v``: ``e = floor(log2 v) + 10``, ``M = floor(v 2^(21 - e) +
+0.5)``, and if ``M`` = 4096 then ``M`` = 2048 and ``e`` grows by one. Every
+nonzero entry has ``e`` in 1 to 15 and ``M`` in 2048 to 4095, so the shift is
+6 to 20. The entry for (0, 0) is zero, which drops the mean. The model's
 ``eig`` command writes the grid.
 
 Height update, P5
@@ -396,42 +397,78 @@ item                   cells        area um2    source
 =====================  ===========  ==========  =========================
 requirement estimate   about 48k    6.5k to 8k  requirement
 first synthesis        127,767      19,626      R01
-scan swap              \+ 0         \+ 12%      scan flops are larger
-clock tree, repair     about +18k   \+ 13%      R02 to R05
-and hold buffers
+base for the plan                   19,800      R01, rounded up
+scan swap              \+ 0         \+ 2,376    12% of the base, since
+                                                scan flops are larger
+clock tree, repair     about +18k   \+ 2,574    13% of the base, R02 to
+and hold buffers                                R05
 corrected plan         about 146k   24,750      used to size the core
 =====================  ===========  ==========  =========================
 
-The figures measured after each layout are in the README and ``runs/``.
+The figures measured after each layout are in the README and the run
+records.
 
 Floorplan
 ---------
 
 The core is sized from the corrected plan at 52% utilization, macros
-included. Twenty macros of 16.72 x 84 um take 28,090 um2, so the core is
-(24,750 + 28,090) / 0.52 = 101,600 um2. At a 4:1 aspect ratio, snapped to
-the placement grid, it is 637.2 x 159.3 um, and with a 1.08 um margin the die
-is 639.36 x 161.46 um (103,231 um2). The outline is fixed from here on.
+included. Twenty macros of 16.72 x 84 um take 28,090 um2, so the core needs
+(24,750 + 28,090) / 0.52 = 101,615 um2. At a 4:1 aspect ratio, snapped to
+the placement grid (590 rows of 0.27 um, 11,800 sites of 0.054 um), it is
+637.2 x 159.3 um, or 101,506 um2, which puts the plan at 52.06%. With a
+1.08 um margin the die is 639.36 x 161.46 um (103,231 um2). The outline is
+fixed from here on.
+
+The requirement lets the neighbours set the strip's height, and at the
+estimate of 48,000 cells the same rule gave a core about 130 um high. The
+corrected plan needs 159.3 um at 4:1 and 52%, and keeping 130 um would take
+78% utilization, far above the 52% at which the plan is sized. The
+block therefore asks the chip for a strip 161.46 um high, and the chip's
+floorplan must give its neighbours that much room.
+
+Utilization is counted twice. The floorplan check in CI holds the placed
+design (after detailed placement, before the tree and hold buffers) to 52%,
+and it read 51.7% in R08 and R09. Sign-off counts the routed block, tree and
+hold buffers included, and read 52.4%. The plan's 24,750 um2 is the routed
+figure, so the placed design under 52% leaves the routed one a few tenths of
+a point over it.
 
 The macros stand upright in one row across the middle of the strip, from
-y = 38.88 to 122.88 um, which leaves bands of about 37.5 um north and south
-for the buses, transport registers and repeaters. Their pins are all on one
-long side, so they stand in face-to-face pairs of one group, each pair
-sharing a channel for the pair's address, write data and read registers.
-Back-to-back macros stand 0.54 um apart, at eight joints. The row holds
-334.4 um of macros, those joints, ten channels and the island:
+y = 38.88 to 122.88 um. The core's 159.3 um less the macros' 84 um leaves
+75.3 um, split evenly on the row grid into a south band of 37.8 um and a
+north band of 37.5 um. Their pins are all on one long side, so they stand in
+face-to-face pairs of one group, each pair sharing a channel for the pair's
+address, write data and read registers. Back-to-back macros stand 0.54 um
+apart, at eight joints. Rows stop 1.08 um short of every macro edge, so the
+joints hold no cells. The row holds 334.4 um of macros, those joints, ten
+channels and the island:
 
 ``channel = (637.2 - 334.4 - 8 x 0.54 - island) / 10``
 
 With the island between 60 and 75 um this gives channels of about 22.4 um
 and an island of about 74.5 um. Snapped to the placement grid, the channels
-are 22.36 um and the island 74.52 um (x = 282.42 to 356.94 um). From west to east the order
-is EIG, WKA, TGT0 and TGT1, the island, TGT2 and TGT3, WKB, HGT, so each pass
-reads from one side of the island and writes to the other, and TGT sits next
-to the resampler. The ingest unit is at the island's north edge below the
-target pins, the phase unit at its south edge above the phase pins, and the
-register ring in a 40 x 20 um region at the west end of the north band,
+are 22.36 um and the island 74.52 um (x = 282.42 to 356.94 um). From west to
+east the order is EIG, WKA, TGT0 and TGT1, the island, TGT2 and TGT3, WKB,
+HGT. TGT sits next to the resampler, and no macro is more than about 310 um
+from the island's centre. The ingest unit is at the island's north edge below
+the target pins, the phase unit at its south edge above the phase pins, and
+the register ring in a 40 x 20 um region at the west end of the north band,
 beside its pins.
+
+The island alone cannot hold the units that the plan centres on it. Its
+column between the macros is 74.52 x 84 um (6,260 um2), while the transform
+engine's 22,266 registers alone take about 8,100 um2 as scan flops. The
+placer is not fenced, so the island's units spread east and west along both
+bands, which have room for them. In R09 the cells stood as follows:
+
+=======================  ==========  ==========  =========
+region                   area um2    cells um2   density
+=======================  ==========  ==========  =========
+island column            6,260       3,348       53%
+ten channels             18,782      5,539       29%
+south band               24,086      9,716       40%
+north band               23,895      6,148       26%
+=======================  ==========  ==========  =========
 
 Clocking
 --------
@@ -450,13 +487,24 @@ and macro clock pin, at SS and at FF.
 Every macro input needs 50 ps of hold at every corner (the macro has a
 typical view only) plus 8 ps of uncertainty, and there are 2,760 of them.
 A clock lead of the macro over its registers cannot give that alone: 30 ps of
-lead at FF grows to about 55 ps at SS, most of the skew budget. The hold is
-therefore split. Each macro clock hangs on its channel's tree through a
-buffer of its own, placed and sized for a lead of about 6 ps at FF, and at
+lead at FF grows to about 45 to 55 ps at SS, most of the skew budget. The
+hold is therefore split. Each macro clock hangs on its channel's tree through
+a buffer of its own, placed and sized for a lead of about 6 ps at FF, and at
 most 12 ps. Routing adds lead, so the ECO stage measures it again on
 extracted wires and puts a second buffer in series where it exceeds 9 ps.
 Hold repair then buffers each input that still misses. Hold buffers, shift
 mode's included, must stay under 10% of the standard-cell area.
+
+The split fits that budget even where no wire helps. A launch flop's
+clock-to-output at FF is about 25 to 29 ps, so with a lead of 6 ps an input
+is about 24 ps short, and with no lead about 36 ps short. The hold buffers
+are BUFx2 in RVT or LVT (0.0729 um2, about 11 to 15 ps each at FF), so every
+input takes two or three. For 2,760 inputs that is 400 to 600 um2, 1.6 to
+2.4% of the 24,750 um2, against the 2,475 um2 that 10% allows. In R08 the
+wires and logic ahead of most inputs gave part of the hold, and all hold
+buffers together took 323 um2 (1.31%). The ECO's second buffer adds at least
+10 ps, so a lead of just over 9 ps can come out slightly negative (down to
+-0.8 ps in R08), which those inputs' hold buffers cover.
 
 Power grid
 ----------
@@ -465,8 +513,18 @@ The grid has M1 and M2 rails, M5 straps (0.12 um every 2.16 um) and M6 straps
 (0.288 um every 4.32 um) over the whole core, and M7 straps (0.544 um every
 10.8 um) that are the block's supply pins. The macros' M4 supply pins join
 the grid through M5. The chip's M8 and M9 grid feeds the M7 straps where they
-cross, and those crossings are the IR analysis's sources. The limit is 3% of
-the supply per rail, counting each macro at 3 mW. We take the block's share
-as its drop from those feed points, with the chip's M8 grid assumed at the
-M7 pitch (Langen-FFS integration notes, section Supply and IR drop); a coarser chip grid takes its share from
-the same 3%.
+cross, and those crossings are the IR analysis's sources.
+
+The limit is 3% of the supply per rail, and the drops of chip and block add.
+The drop is taken at the nominal 0.7 V, so the limit is 21 mV. The block's
+power is the cells' power on the sustained workload, from simulated
+activity on the final netlist, plus 3 mW for each macro (an estimate, since
+the macro has no power view). At about 190 mW the block draws about 0.27 A,
+2.7 uA/um2 averaged over the core. We give the block 1% (7 mV) of the
+limit, taken from the crossings with a chip M8 strap of each net every
+10.8 um (Langen-FFS integration notes, section Supply and IR drop), and the
+chip the remaining 2% (14 mV) from its bumps to the crossings. R08 measured
+0.44% (3.1 mV). The drop along an M7 strap grows with the square of the
+distance between its feed points, so a chip M8 grid four times coarser
+could use up the block's share, and the block must then be
+analysed again with the real crossings.

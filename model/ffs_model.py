@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-exact reference model of Langen-FFS, written from doc/spec.rst."""
+"""Bit-exact reference model of Langen-FFS, written from its specification."""
 
 import argparse
 import math

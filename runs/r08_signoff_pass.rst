@@ -99,8 +99,8 @@ register inputs            54         scan and data inputs across the
 Counted by each buffer's tightest endpoint. So the lead buffers did cause
 most of the hold buffers at the delayed macros' inputs, and about 40% of the
 ECO's buffers in all. Every served endpoint now has at least 20.5 ps of hold
-slack at FF (21.4 ps at a macro input, ``u_bank_wka.u_sram2`` ``addr_in``). In R07, read on its own
-database, the 178 buffers went mostly elsewhere: 20 to the five delayed
+slack at FF (21.4 ps at a macro input, ``u_bank_wka.u_sram2`` ``addr_in``).
+In R07, read on its own database, the 178 buffers went mostly elsewhere: 20 to the five delayed
 macros, 65 to other macros (47 of them to WKB2 and WKB3, which lagged their
 registers by 17 ps) and 93 to registers; only two endpoints were under the
 2 ps margin when that repair began, so most of them padded endpoints that
@@ -210,4 +210,5 @@ Not checked or open
 * DRC ran on 218 of the die's 1,088 windows, drawn by sign-off.
 * Paths through the SRAM macros are timed on their typical-only views.
 * The record check was not judged: this run wrote ``runs/signoff.csv``.
-* Two mutants survive and change nothing at the ports (README).
+* Two mutants survive and change nothing at the ports (README, section Open
+  items and known weaknesses).
