@@ -21,7 +21,8 @@ target port, ``clk`` and ``rst_n`` are on M5 on the north edge, the phase port
 on M5 on the south edge, and the ring port, ``ring_clk``, ``rst_ring_n`` and
 the scan pins on M4 on the west edge. ``clk`` is at the middle of the north
 edge. The table below is generated from the final layout by
-``scripts/pin_table.py`` (run R08). ``make views`` writes it again as
+``scripts/pin_table.py``, and sign-off found it equal to the layout of run
+R09. ``make views`` writes it again as
 ``build/backend/handoff/langen_ffs.pins.rst``, and ``doc/pins.rst`` is its
 committed copy. The pin positions are set by the floorplan script, so a new
 layout keeps them unless the floorplan changes.
@@ -51,17 +52,17 @@ to the block's own. The block's share is its drop from the feed points, and
 the chip's grid gets the rest:
 
 ==========================================  ===============================
-share                                       per rail (run R08)
+share                                       per rail (run R09)
 ==========================================  ===============================
 block, from the M8 crossings to the cells    0.44% (3.1 mV of 0.7 V)
 chip, from its supply to every M8 crossing   at most 2.56% (17.9 mV)
 ==========================================  ===============================
 
-The block's figure counts each macro at 3 mW, an estimate, on top of the
-simulated cell power, so the chip's share is an estimate too. A chip M8 grid
-coarser than the one assumed feeds fewer crossings and raises the block's own
-drop, so the block must then be analysed again with the real crossings as its
-feed points.
+The block's figure counts each macro's typical-view power and 3 mW on top of
+it, an estimate, with the simulated cell power, so the chip's share is an
+estimate too. A chip M8 grid coarser than the one assumed feeds fewer
+crossings and raises the block's own drop, so the block must then be analysed
+again with the real crossings as its feed points.
 
 Clocks
 ------
@@ -73,13 +74,14 @@ its own (Langen-FFS specification, section Clocking). ``ring_clk`` (100 MHz)
 has its own small tree from the west edge. The two clocks are asynchronous.
 
 The clock report (``build/backend/handoff/langen_ffs.clock.txt``, written by
-``make handoff``) gives, at SS and FF, for each clock the number of flops
-and macros, the insertion from the clock pin to every flop and macro clock pin
-(least, greatest and mean), the skew over both and the tree skew over the flops
-alone. It then lists the arrival at each of the twenty macro clock pins and
-its lead over the registers that launch into it, and ends with a PASS or FAIL
-line against the targets. Arrivals are taken midway between early and late.
-The figures below are from run R08, whose clock buffers are SLVT.
+``make handoff``) gives, at SS and FF, for each clock the number of flops and
+macros, the insertion from the clock pin to every flop and macro clock pin
+(least, greatest and mean), the skew over both and the tree skew over the
+flops alone. It then lists the arrival at each of the twenty macro clock pins
+and its lead over the registers that launch into it, and ends with a PASS or
+FAIL line against the targets. Arrivals are taken midway between early and
+late. The figures below are from run R09, the release's sign-off, and equal
+R08's.
 
 ============  ======  ==============  ========  =====================
 clock         corner  insertion, ps   mean, ps  macro clock pins, ps
@@ -90,10 +92,19 @@ clock         corner  insertion, ps   mean, ps  macro clock pins, ps
 ``ring_clk``  FF      39.0 to 40.8    40.1
 ============  ======  ==============  ========  =====================
 
+The macro lines of the report look like this (R09, three of twenty):
+
+.. code-block:: text
+
+   macro clock pin                                        SS       FF  lead_SS  lead_FF
+   u_bank_eig.u_sram0.u_macro/clk                      252.1    174.8      4.6      2.3
+   u_bank_hgt.u_sram3.u_macro/clk                      277.9    196.9    -21.8    -20.6
+   u_bank_wkb.u_sram2.u_macro/clk                      228.2    165.2     30.9      6.5
+
 The port budgets count from the mean arrival at the block's registers, not
 from its clock pin. A chip register that sends to or receives from the block
 must therefore see its clock about one mean insertion later than the block's
-``clk`` pin does, 260 ps at SS and 171 ps at FF in R08. Where the chip's
+``clk`` pin does, 260 ps at SS and 171 ps at FF in R09. Where the chip's
 clock to such a register arrives later than that, the difference comes out of
 the 400 ps and 450 ps outside the block at SS. Where it arrives earlier, the
 chip's data can change before the block's registers have taken the previous
@@ -252,6 +263,7 @@ The macro has a typical view only. The block's own setup and hold slack on
 paths into and out of the macros, at SS and at FF, rests on that view, with
 10% of derate in place of the corner's own figures, and is an estimate. The
 50 ps of hold that every macro input needs, which sets the macro clock lead
-and the hold buffers, comes from the same view. The IR drop and the chip's share
-of it rest on the 3 mW per macro estimate. The models' arcs and the clock
-insertion do not rest on either, apart from the macros' clock pin loads.
+and the hold buffers, comes from the same view. The IR drop and the chip's
+share of it rest on the macros' estimated power (their typical view and 3 mW
+each). The models' arcs and the clock insertion do not rest on either, apart
+from the macros' clock pin loads.

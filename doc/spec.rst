@@ -518,8 +518,9 @@ cross, and those crossings are the IR analysis's sources.
 The limit is 3% of the supply per rail, and the drops of chip and block add.
 The drop is taken at the nominal 0.7 V, so the limit is 21 mV. The block's
 power is the cells' power on the sustained workload, from simulated
-activity on the final netlist, plus 3 mW for each macro (an estimate, since
-the macro has no power view). At about 190 mW the block draws about 0.27 A,
+activity on the final netlist, and the macros' power, which is what their
+typical view's tables give plus 3 mW for each macro. The macros' share, about
+117 mW in R09, is an estimate. At about 190 mW the block draws about 0.27 A,
 2.7 uA/um2 averaged over the core. We give the block 1% (7 mV) of the
 limit, taken from the crossings with a chip M8 strap of each net every
 10.8 um (Langen-FFS integration notes, section Supply and IR drop), and the

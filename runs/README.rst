@@ -17,16 +17,20 @@ R05    d2b15b6     sign-off          +25.6 x   0         +7.6 x   0         0   
 R06    1e27ffc     sign-off          +40.7 x   0         +1.4 x   0         0        146,232  24,730
 R07    e88f5d9     sign-off, fail    +27.9 x   0         +10.3 x  0         0        146,354  24,722
 R08    f482e0d     sign-off, pass    +32.4 x   0         +8.2 x   0         0        146,577  24,750
+R09    16bc7be     sign-off, pass    +32.4 x   0         +8.2 x   0         0        146,577  24,750
+R10    16bc7be     release run       +40.5 s   0         +8.3 s   0         0        146,577  24,750
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
-with extracted parasitics after routing. Sign-off's own figures are in the
-records.
+with extracted parasitics after routing; ``s`` sign-off's own figure. R10
+judged R09's build again with ``signoff run --release`` and built nothing.
+Sign-off's own figures are in the records.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_timing_fixes.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``,
-``r06_signoff.rst``, ``r07_release_signoff.rst``, ``r08_signoff_pass.rst``.
+``r06_signoff.rst``, ``r07_release_signoff.rst``, ``r08_signoff_pass.rst``,
+``r09_release_signoff.rst`` and ``r10_release_run.rst``.
 
 ``signoff.csv`` holds the main figures of R08, written by ``signoff run
 --record`` (``SIGNOFF_RECORD=1 make signoff``); sign-off's record check
-judges later runs against it.
+judges later runs against it, and R09 matched it in all 16 figures.

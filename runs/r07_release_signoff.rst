@@ -78,7 +78,8 @@ crossings      pass
 lvs            pass
 macros         pass
 equiv          pass    final netlist against synthesis, scan_en at 0
-power          pass    191.4 mW (116.5 mW of it the macros' 3 mW each)
+power          pass    191.4 mW (116.5 mW of it the macros',
+                       typical view and 3 mW each)
 gatesim        pass    synthesized and final netlists, 20 runs
 electrical     pass
 parasitics     pass

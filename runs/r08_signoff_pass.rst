@@ -127,7 +127,8 @@ electrical     pass    clock slew 36.3 ps
 parasitics     pass
 slack          pass    42 of 42 items
 corners        pass
-power          pass    192.0 mW (116.5 mW of it the macros' 3 mW each)
+power          pass    192.0 mW (116.5 mW of it the macros',
+                       typical view and 3 mW each)
 exceptions     pass    17 exceptions, 291 endpoints
 constrained    pass
 clocks         pass    clock skew 50.5 ps, port skew 14.0 ps
