@@ -56,8 +56,8 @@ module ffs_resample
   logic [6:0] x1 [LANES];
   logic [5:0] y0 [LANES];
   logic [5:0] y1 [LANES];
-  logic [3:0] want [LANES];
-  logic [7:0] word [LANES][4];
+  logic [LANES-1:0][3:0]      want;
+  logic [LANES-1:0][3:0][7:0] word;
   logic [6:0] corner_x;
   logic [5:0] corner_y;
   logic       conflict;
@@ -95,8 +95,8 @@ module ffs_resample
   logic               b_conflict;
   logic               b_second;
   logic               b_last;
-  logic [3:0]         b_want [LANES];
-  logic [7:0]         b_word [LANES][4];
+  logic [LANES-1:0][3:0]      b_want;
+  logic [LANES-1:0][3:0][7:0] b_word;
   logic [3:0]         b_x0 [LANES];
   logic [3:0]         b_x1 [LANES];
   logic               b_y0 [LANES];
@@ -104,7 +104,7 @@ module ffs_resample
   logic [5:0]         b_fx [LANES];
   logic [5:0]         b_fy [LANES];
   logic signed [17:0] b_dl [LANES];
-  logic               serve [LANES];
+  logic [LANES-1:0]   serve;
 
   assign pt_ready = ready_q;
   assign serve[0] = b_valid && !b_second;
@@ -186,15 +186,17 @@ module ffs_resample
   // lane data waiting for the read
   localparam int SIDE_STAGES = TGT_LATENCY + 1;
 
-  logic               side_valid [SIDE_STAGES][LANES];
-  logic [3:0]         side_x0 [SIDE_STAGES][LANES];
-  logic [3:0]         side_x1 [SIDE_STAGES][LANES];
-  logic               side_y0 [SIDE_STAGES][LANES];
-  logic               side_y1 [SIDE_STAGES][LANES];
-  logic [5:0]         side_fx [SIDE_STAGES][LANES];
-  logic [5:0]         side_fy [SIDE_STAGES][LANES];
-  logic signed [17:0] side_dl [SIDE_STAGES][LANES];
-  logic [3:0]         read_line [TGT_LATENCY];
+  // Packed arrays, [stage][lane][bit]: the stage and lane registers are the
+  // same as before, and each stays a plain register vector.
+  logic [SIDE_STAGES-1:0][LANES-1:0]        side_valid;
+  logic [SIDE_STAGES-1:0][LANES-1:0][3:0]   side_x0;
+  logic [SIDE_STAGES-1:0][LANES-1:0][3:0]   side_x1;
+  logic [SIDE_STAGES-1:0][LANES-1:0]        side_y0;
+  logic [SIDE_STAGES-1:0][LANES-1:0]        side_y1;
+  logic [SIDE_STAGES-1:0][LANES-1:0][5:0]   side_fx;
+  logic [SIDE_STAGES-1:0][LANES-1:0][5:0]   side_fy;
+  logic [SIDE_STAGES-1:0][LANES-1:0][17:0]  side_dl;
+  logic [TGT_LATENCY-1:0][3:0]              read_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,7 +259,7 @@ module ffs_resample
   logic signed [15:0] t10 [LANES];
   logic signed [15:0] t01 [LANES];
   logic signed [15:0] t11 [LANES];
-  logic               d_valid [LANES];
+  logic [LANES-1:0]   d_valid;
   logic signed [15:0] d_t00 [LANES];
   logic signed [15:0] d_t10 [LANES];
   logic signed [15:0] d_t01 [LANES];
@@ -300,7 +302,7 @@ module ffs_resample
   end
 
   // E differences of the corner points
-  logic               e_valid [LANES];
+  logic [LANES-1:0]   e_valid;
   logic signed [15:0] e_t00 [LANES];
   logic signed [16:0] e_dx0 [LANES];
   logic signed [16:0] e_dy [LANES];
@@ -334,7 +336,7 @@ module ffs_resample
   end
 
   // F a0 and a1 - a0 along x
-  logic               f_valid [LANES];
+  logic [LANES-1:0]   f_valid;
   logic signed [22:0] f_a0 [LANES];
   logic signed [23:0] f_da [LANES];
   logic [5:0]         f_fy [LANES];
@@ -362,7 +364,7 @@ module ffs_resample
   end
 
   // G along y, rounded
-  logic               g_valid [LANES];
+  logic [LANES-1:0]   g_valid;
   logic signed [29:0] g_sum [LANES];
   logic signed [16:0] g_t [LANES];
   logic signed [17:0] g_dl [LANES];
@@ -393,7 +395,7 @@ module ffs_resample
   end
 
   // H residual
-  logic        h_valid [LANES];
+  logic [LANES-1:0] h_valid;
   logic [15:0] h_r [LANES];
   logic [15:0] mean_q;
 
