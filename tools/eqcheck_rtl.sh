@@ -4,7 +4,9 @@
 # The golden is written from GOLDEN_DIR by gatesyn ref; the candidate is
 # CANDIDATE_DIR read by Yosys (read_slang) into its one-bit cells with no
 # optimisation beyond removing unused wires, assertions (not compared)
-# and x (set to 0, which only narrows the candidate). Each folder holds design.json and the
+# and x (set to 0, which only narrows the candidate). opt_dff turns the
+# asynchronous-load flops that read_slang writes for an asynchronous reset
+# into reset flops, which eqcheck reads. Each folder holds design.json and the
 # files that it names.
 # Usage: [CLOCKS="clk ring_clk"] tools/eqcheck_rtl.sh TOP GOLDEN_DIR CANDIDATE_DIR OUT_DIR
 # (CLOCKS: the top's clock inputs, every one of them)
@@ -37,11 +39,15 @@ files_of() {
 gatesyn ref --top "$top" "${lib_args[@]}" --findings "$work/gold/findings.txt" \
     -o "$work/gold/ref.v" $(files_of "$golden") > "$work/gold.log" 2>&1
 
-# The fakeram model is a black box on both sides
+# Library cells (the clock gate) and the SRAM macro are black boxes on
+# both sides
+lib_reads=$(for lib in $libs; do echo "read_liberty -lib $lib"; done)
 cat > "$work/cand.ys" <<YS
+$lib_reads
 read_slang --ignore-assertions $(files_of "$candidate") --top $top
 hierarchy -top $top
 proc
+opt_dff -nodffe -nosdff
 memory
 flatten
 delete t:\$check

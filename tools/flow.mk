@@ -25,3 +25,4 @@ TOOL_VERSIONS := gatesyn --version; laypnr -version; openroad -version
 # The placed netlist is written by laypnr; eqcheck compares it with the RTL
 NETLIST_TOOL := $(LAYOUT)
 EQUIVALENCE := tools/eqcheck.sh
+RTL_EQUIVALENCE := tools/eqcheck_rtl.sh
