@@ -26,7 +26,7 @@ LAYOUT_STAGES := floorplan tapcell pdn scan_swap global_place scan_stitch detail
 PLACED := $(BUILD)/detail_place.def
 IMAGE := $(BUILD)/reports/$(TOP).png
 
-.PHONY: all synth floorplan place image check-floorplan check-floorplan-cases equivalence signoff-function signoff-early signoff ci clean FORCE
+.PHONY: all synth floorplan place image check-floorplan check-floorplan-cases equivalence rtl-proof signoff-function signoff-early signoff ci clean FORCE
 all: place image
 
 synth: $(NETLIST)
@@ -127,6 +127,28 @@ $(PLACED_NETLIST): $(STAMPS)/netlist.sha256
 
 equivalence: $(PLACED_NETLIST)
 	$(EQUIVALENCE) $(PLACED_NETLIST) $(BUILD)/synth/stages $(BUILD)/eq
+
+# The RTL against an earlier commit's (RTL_BASE), register by register, for
+# a change that must keep every register and its function. The bad case
+# spoils the new resampler and must fail.
+RTL_BASE ?= 16bc7be
+RTL_PROOF := build/rtl_proof
+rtl-proof:
+	@rm -rf $(RTL_PROOF)/base $(RTL_PROOF)/head $(RTL_PROOF)/bad
+	@mkdir -p $(RTL_PROOF)/base $(RTL_PROOF)/head $(RTL_PROOF)/bad
+	git archive $(RTL_BASE) rtl design.json | tar -x -C $(RTL_PROOF)/base
+	cp -r rtl design.json $(RTL_PROOF)/head
+	cp -r rtl design.json $(RTL_PROOF)/bad
+	sed -i -f tests/cases/rtl_proof_mutant.sed $(RTL_PROOF)/bad/rtl/ffs_resample.sv
+	@! cmp -s rtl/ffs_resample.sv $(RTL_PROOF)/bad/rtl/ffs_resample.sv || (echo "rtl-proof: the bad case changes nothing"; exit 1)
+	CLOCKS=clk $(RTL_EQUIVALENCE) ffs_resample $(RTL_PROOF)/base $(RTL_PROOF)/head $(RTL_PROOF)/resample
+	@echo "case tests/cases/rtl_proof_mutant.sed, expects the proof to fail"
+	@if CLOCKS=clk $(RTL_EQUIVALENCE) ffs_resample $(RTL_PROOF)/base $(RTL_PROOF)/bad $(RTL_PROOF)/resample_bad \
+	    > $(RTL_PROOF)/resample_bad.log 2>&1; then echo "  the proof passed"; exit 1; fi
+	@tail -1 $(RTL_PROOF)/resample_bad.log
+	@for file in $$(cd rtl && ls); do \
+	    cmp -s rtl/$$file $(RTL_PROOF)/base/rtl/$$file || echo "rtl-proof: rtl/$$file differs from $(RTL_BASE)"; \
+	done
 
 # Sign-off: the function group while working, and the early run on the
 # placed design. Each run gets its own folder, since a run empties it.
