@@ -117,3 +117,95 @@ proc report_corner_timing {stage} {
     report_checks -path_delay max -group_path_count 5 >> $report
     report_checks -path_delay min -group_path_count 5 >> $report
 }
+
+# Pin holes of the abstract, by layer: each pin shape grown by the layer's
+# pitch or its spacing to wide metal, whichever is larger, because the
+# chip's wire that ends on the pin must keep that spacing to the
+# obstruction beside it
+proc pin_holes {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set holes {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set clearance [expr {max([$layer getPitch], [$layer getSpacing [$die dx] [$die dx]])}]
+                dict lappend holes [$layer getName] [list \
+                    [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}] \
+                    [[$bterm getNet] getName]]
+            }
+        }
+    }
+    return $holes
+}
+
+# Wires in another pin's hole. Metal inside a hole is hidden from the chip,
+# and may only be the pin's own wire: a shape in another net's hole must lie
+# within a hole of its own net. The supply straps are wide, so the block's
+# other nets keep at least the clearance from them. The signal pins are
+# narrow, and the wires near the die edge are checked. Returns a list of
+# net, layer and place.
+proc pin_hole_intruders {holes} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set band [expr {2 * $dbu}]
+    set intruders {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set bounds [$wire getBBox]
+        if {[$bounds xMin] > [$die xMin] + $band && [$bounds yMin] > [$die yMin] + $band
+            && [$bounds xMax] < [$die xMax] - $band && [$bounds yMax] < [$die yMax] - $band} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            set pieces {}
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set dx [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+                set dy [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+                foreach box [$via getBoxes] {
+                    lappend pieces [list [[$box getTechLayer] getName] \
+                        [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                }
+            } else {
+                lappend pieces [list [[$shape getTechLayer] getName] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+            foreach piece $pieces {
+                lassign $piece layer piece_x1 piece_y1 piece_x2 piece_y2
+                if {![dict exists $holes $layer]} {
+                    continue
+                }
+                set foreign 0
+                set own 0
+                foreach hole [dict get $holes $layer] {
+                    lassign $hole x1 y1 x2 y2 owner
+                    if {$owner eq [$net getName]} {
+                        if {$piece_x1 >= $x1 && $piece_x2 <= $x2 && $piece_y1 >= $y1 && $piece_y2 <= $y2} {
+                            set own 1
+                        }
+                    } elseif {$piece_x1 < $x2 && $piece_x2 > $x1 && $piece_y1 < $y2 && $piece_y2 > $y1} {
+                        set foreign 1
+                    }
+                }
+                if {$foreign && !$own} {
+                    lappend intruders "[$net getName] on $layer at $piece_x1 $piece_y1"
+                }
+            }
+        }
+    }
+    return $intruders
+}

@@ -59,6 +59,24 @@ connect_supplies
 check_placement
 route_detail
 
+# The abstract hides metal near a pin, so a wire that reaches its pin
+# through a neighbour's clearance is routed again on its own, with the rest
+# in place
+set holes [pin_holes]
+set intruders [pin_hole_intruders $holes]
+if {[llength $intruders]} {
+    puts "route: wires beside pins, routed again: $intruders"
+    foreach name [lsort -unique [lmap item $intruders {lindex $item 0}]] {
+        odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+    }
+    route_detail
+    set intruders [pin_hole_intruders $holes]
+    if {[llength $intruders]} {
+        save_stage route_failed
+        error "route: wires beside pins left: $intruders"
+    }
+}
+
 # Checks. A route with violations is kept as route_failed and stops the flow.
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $backend_dir/reports/antenna.rpt]
