@@ -72,7 +72,8 @@
       "+test=frame_errors",
       "+test=config",
       "+test=rewrite",
-      "+test=eig_reload"
+      "+test=eig_reload",
+      "+test=solve_copy"
     ]
   },
   "spec": "doc/spec.rst",

@@ -705,6 +705,11 @@ module langen_ffs_tb;
 
   bit ring_busy = 1'b0;
 
+  // Set by a test while a stored frame waits behind an output and the core
+  // status holds still. No exchange can then complete before that frame's
+  // solve starts, so the write reaches only the frame after it.
+  bit write_behind_output = 1'b0;
+
   // A committed write that changes the fields must not race a frame's fetch.
   function automatic void check_config_change(input string what, input logic [39:0] word);
     if (word == ring_cfg)
@@ -714,7 +719,7 @@ module langen_ffs_tb;
     if (open_kind == FRAME_TARGET)
       fail({"bench: ", what, " while a target frame loads"});
     foreach (solves[i])
-      if (solves[i].start < 0 || cycle < solves[i].start + SOLVE_START_MARGIN)
+      if (solves[i].start < 0 ? !write_behind_output : cycle < solves[i].start + SOLVE_START_MARGIN)
         fail({"bench: ", what, " before a stored frame's solve started"});
   endfunction
 
@@ -1232,6 +1237,58 @@ module langen_ffs_tb;
     check_status("after the second frame");
   endtask
 
+  // Each solve keeps the copy that it took at its start. The ring reset's
+  // exchange and the queued frame's fetch both complete during the first
+  // solve, and the last write lands while the queued frame waits for the
+  // first output to end.
+  task automatic run_solve_copy();
+    int random_case;
+    int queued_case;
+    int steps1_case;
+    random_case = find_case("random");
+    queued_case = find_case("queued");
+    steps1_case = find_case("steps1");
+    watchdog_cycles = 250000;
+    reset_all();
+    phs_low_pct = 20;
+    load_grid("eig");
+
+    // ring reset in the first step brings the defaults to the core's copy
+    use_case(random_case);
+    push_frame(random_case);
+    wait_tgt_sent();
+    wait_solve_running();
+    wait_cycles(2000);
+    ring_reset_assert(1'b0);
+    wait_cycles(40);
+    ring_reset_release();
+    wait_cycles(SETTLE_CYCLES);
+    check_status("after a ring reset in the first step");
+
+    // second frame, with another mean, stored during the first solve
+    use_case(queued_case);
+    push_frame(queued_case);
+    while (frames_stored < 2)
+      @(negedge clk);
+    if (outputs_done != 0)
+      fail("bench: the queued frame was not stored during the first solve");
+
+    // write while the queued frame waits behind the first output
+    while (out_beat < 1000)
+      @(negedge clk);
+    phs_hold_low = 1'b1;
+    write_behind_output = 1'b1;
+    use_case(steps1_case);
+    write_behind_output = 1'b0;
+    check_status("while the queued frame waits");
+    phs_hold_low = 1'b0;
+
+    push_frame(steps1_case);
+    wait_outputs(3);
+    wait_cycles(SETTLE_CYCLES);
+    check_status("after the third frame");
+  endtask
+
   task automatic run_eig_reload();
     int random_case;
     int second_case;
@@ -1278,6 +1335,7 @@ module langen_ffs_tb;
       "config": run_config();
       "rewrite": run_rewrite();
       "eig_reload": run_eig_reload();
+      "solve_copy": run_solve_copy();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -86,6 +86,8 @@ def main(outdir):
         "dark": (model.random_target(13, 0, 3), None, 4, 0x0080, 0x0100, "eig", "random_target(13, 0, 3)"),
         "rewrite": (model.random_target(14, 0, 3), None, 1, 0x1000, 0x0200, "eig",
                     "random_target(14, 0, 3), the steps1 settings"),
+        "queued": (model.random_target(15, 200, 20000), None, 2, 0x0C00, 0x0180, "eig",
+                   "random_target(15, 200, 20000)"),
         "smooth_eig2": (model.smooth_target(), "smooth", *defaults, "eig2", "smooth input against eig2"),
         "stall": (stall_target(), None, 4, STALL_DISP_SCALE, 0x0100, "eigstall",
                   "stall_target() against eigstall"),
