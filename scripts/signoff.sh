@@ -7,6 +7,8 @@
 # signoff/pending has a row with its key (keys without a colon).
 # With SIGNOFF_RECORD=1 the sign-off command also writes its main figures
 # to runs/signoff.csv, against which later runs are judged (record check).
+# With SIGNOFF_RELEASE=1 it runs with the release bars (--release), so that
+# one run signs off a release.
 # Usage: scripts/signoff.sh [JOBS]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -41,9 +43,10 @@ check() {
 }
 
 echo "== signoff run, $jobs jobs"
-record=()
-[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-signoff run signoff/langen_ffs.toml -j "$jobs" --out "$out" "${record[@]}" 2>&1 | tee "$log_dir/signoff_run.log"
+options=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && options=(--record)
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && options+=(--release)
+signoff run signoff/langen_ffs.toml -j "$jobs" --out "$out" "${options[@]}" 2>&1 | tee "$log_dir/signoff_run.log"
 verdict=${PIPESTATUS[0]}
 
 check utilization make check-floorplan
