@@ -71,19 +71,6 @@ reason = "the ring's synchronized reset, a level, into clk so that the core rest
 committed = "signoff/langen_ffs.power.toml"
 built = "build/backend/power_sources.toml"
 
-# The resampler keeps its lane data in two-dimensional unpacked arrays
-# (side_*[stage][lane]), which the proof's RTL reading takes as memories.
-# The netlist holds every one of those registers under its RTL name, but the
-# proof pairs the last stage (side_*[2]) and the D registers (d_dl, d_fx,
-# d_fy) wrongly, and every register behind them reads as different. Listing
-# only those two groups, or them with the rest of side_*, still left 660
-# registers of the resampler and the WKA write queue different, so the whole
-# resampler and the queue's macro select stay listed. The equivalence check
-# of the placed netlist against the RTL (make equivalence) proves them.
-[[retimed]]
-registers = ["u_resample.*", "u_bank_wka.queue_macro*"]
-reason = "the proof reads the resampler's two-dimensional lane arrays as memories and mispairs their last stage and the D registers; narrower lists left 660 registers different; make equivalence proves the placed netlist equal to the RTL"
-
 # The pin table in the integration notes is generated from the final DEF
 [[rebuilt]]
 committed = "doc/pins.rst"
