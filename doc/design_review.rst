@@ -7,7 +7,9 @@ the design's own hazards). A second review of the plan added DR-18 to DR-22.
 The layout runs found DR-23 and DR-24, which changed the planned size, the
 outline and the clock tree, and a third review, given only the requirements
 and the corrected plan, worked its sections Planned size, Floorplan, Clocking
-and Power grid again and found DR-25 to DR-32. Each row gives the failing case, its severity, the fix that is now in the
+and Power grid again and found DR-25 to DR-32. Reading release 1.0 as chip
+integration reads a hand-off found DR-33 to DR-37, and rebuilding it as 1.1
+found DR-38 to DR-40. Each row gives the failing case, its severity, the fix that is now in the
 specification, and the test or run that covers it. "Bench" names a run of the
 top-level testbench (``+test=NAME``).
 
@@ -247,3 +249,68 @@ top-level testbench (``+test=NAME``).
      - None needed: rows stop 1.08 um short of every macro edge, which the
        plan now states.
      - CI floorplan check
+   * - DR-33
+     - The sign-off configuration listed every resampler register and the
+       WKA queue's macro select as moved by synthesis, which keeps all of them
+       under their RTL names. The rtl check read the resampler's
+       two-dimensional unpacked arrays wrongly, so the entry described the
+       checker, not the netlist, and 1,260 registers rested on random runs.
+     - moderate
+     - The resampler's arrays are packed, with the same registers, proved
+       equal to the 1.0 RTL register by register. The configuration lists
+       no moved registers.
+     - ``make rtl-proof`` and sign-off rtl alone (R11), sign-off rtl (R12)
+   * - DR-34
+     - The README and the release note set the 2,076 compare points on random
+       cycles beside the moved-register entry, as if they were its cost. They
+       are undecided arithmetic across the datapath.
+     - minor
+     - The points are given by unit wherever the figure appears.
+     - R11 (points by unit), R12
+   * - DR-35
+     - The release was named by a tag, which the handed-over repository does
+       not hold.
+     - minor
+     - Each release is named by its commit and its release note.
+     - release notes
+   * - DR-36
+     - The IR budget was given two ways: the specification's 1% for the block
+       and 2% for the chip, and the integration notes' "at most 2.56%" for the
+       chip, the remainder after the block's measured drop.
+     - moderate
+     - The integration notes state the specification's split, with the
+       measured figure beside the block's share.
+     - sign-off ir (R12)
+   * - DR-37
+     - Figures in the README, the release note and the integration notes that
+       no run record gave: the views' sizes, the CI time, a clock-to-output
+       delay, the macros' clock arrivals at FF, the three SPEF files being
+       equal.
+     - minor
+     - Each figure names the run whose record gives it, and the R12 record
+       holds those measurements.
+     - R12 record
+   * - DR-38
+     - On the rebuilt layout the router reached ``tgt_data[63]`` through
+       another pin's hole, where the abstract hides metal from the chip.
+     - serious
+     - The route stage finds such wires with the views' test and routes
+       those nets again.
+     - route stage and views abstract check (R11, R12)
+   * - DR-39
+     - ``place_pins`` places the pins without an order from the netlist, so
+       the new netlist moved ``tgt_valid``, ``tgt_first``, ``tgt_ready``,
+       ``rst_n`` and the scan pins.
+     - moderate
+     - The chip takes each release's pin table, and the release note lists
+       the pins that moved.
+     - sign-off rebuilt (``doc/pins.rst``, R12)
+   * - DR-40
+     - Sign-off's mutant 112 reloads ``u_seq.mean`` outside the solve start
+       and survives the bench.
+     - minor
+     - None in the RTL: ``frame_mean`` cannot change between a solve's start
+       and its last resample start, so no port shows the mutant. The bench
+       gained a test of the solve's configuration copy.
+     - bench ``solve_copy``; R11 (probe of 95 resample starts)
+

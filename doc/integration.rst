@@ -48,21 +48,21 @@ sign-off feed points (``signoff/langen_ffs.power.toml``).
 
 The requirement allows 3% of the supply per rail, 21 mV of the 0.7 V at
 which sign-off takes the drop, and the chip's drop down to the crossings adds
-to the block's own. The block's share is its drop from the feed points, and
-the chip's grid gets the rest:
+to the block's own. The specification (section Power grid) splits it, and the
+chip can design its grid to the chip's share:
 
-==========================================  ===============================
-share                                       per rail (run R09)
-==========================================  ===============================
-block, from the M8 crossings to the cells    0.44% (3.1 mV of 0.7 V)
-chip, from its supply to every M8 crossing   at most 2.56% (17.9 mV)
-==========================================  ===============================
+==========================================  ============  ==========================
+share                                       allocation    measured (run R12)
+==========================================  ============  ==========================
+block, from the M8 crossings to the cells   1% (7 mV)     0.44% (3.1 mV) on VSS,
+                                                          0.37% (2.6 mV) on VDD
+chip, from its supply to every M8 crossing  2% (14 mV)    not measured by the block
+==========================================  ============  ==========================
 
 The block's figure counts each macro's typical-view power and 3 mW on top of
-it, an estimate, with the simulated cell power, so the chip's share is an
-estimate too. A chip M8 grid coarser than the one assumed feeds fewer
-crossings and raises the block's own drop, so the block must then be analysed
-again with the real crossings as its feed points.
+it, an estimate, with the simulated cell power. A chip M8 grid coarser than
+the one assumed feeds fewer crossings and raises the block's own drop, so the
+block must then be analysed again with the real crossings as its feed points.
 
 Clocks
 ------
