@@ -313,4 +313,12 @@ top-level testbench (``+test=NAME``).
        and its last resample start, so no port shows the mutant. The bench
        gained a test of the solve's configuration copy.
      - bench ``solve_copy``; R11 (probe of 95 resample starts)
-
+   * - DR-41
+     - The sign-off record held the 1.0 layout's figures. On the 1.1
+       layout the routed wire came out 4.7% shorter, over the record check's
+       2%, because the packed arrays' netlist order gave global placement
+       another start.
+     - minor
+     - The cause was read in the placement and routing reports before the
+       record was written again from the 1.1 layout.
+     - R12 (record miss), R13 (record), R14

@@ -22,7 +22,7 @@ on M5 on the south edge, and the ring port, ``ring_clk``, ``rst_ring_n`` and
 the scan pins on M4 on the west edge. ``clk`` is at the middle of the north
 edge. The table below is generated from the final layout by
 ``scripts/pin_table.py``, and sign-off found it equal to the layout of run
-R09. ``make views`` writes it again as
+R13, which is the layout of release 1.1. ``make views`` writes it again as
 ``build/backend/handoff/langen_ffs.pins.rst``, and ``doc/pins.rst`` is its
 committed copy. The pin positions are set by the floorplan script, so a new
 layout keeps them unless the floorplan changes.
@@ -52,10 +52,10 @@ to the block's own. The specification (section Power grid) splits it, and the
 chip can design its grid to the chip's share:
 
 ==========================================  ============  ==========================
-share                                       allocation    measured (run R12)
+share                                       allocation    measured (run R13)
 ==========================================  ============  ==========================
-block, from the M8 crossings to the cells   1% (7 mV)     0.44% (3.1 mV) on VSS,
-                                                          0.37% (2.6 mV) on VDD
+block, from the M8 crossings to the cells   1% (7 mV)     0.42% (2.94 mV) on VSS,
+                                                          0.33% (2.32 mV) on VDD
 chip, from its supply to every M8 crossing  2% (14 mV)    not measured by the block
 ==========================================  ============  ==========================
 
@@ -80,31 +80,31 @@ macros, the insertion from the clock pin to every flop and macro clock pin
 flops alone. It then lists the arrival at each of the twenty macro clock pins
 and its lead over the registers that launch into it, and ends with a PASS or
 FAIL line against the targets. Arrivals are taken midway between early and
-late. The figures below are from run R09, the release's sign-off, and equal
-R08's.
+late. The figures below are from run R12, whose layout is that of release
+1.1.
 
 ============  ======  ==============  ========  =====================
 clock         corner  insertion, ps   mean, ps  macro clock pins, ps
 ============  ======  ==============  ========  =====================
-``clk``       SS      228.2 to 292.9  259.7     228.2 to 277.9
-``clk``       FF      160.9 to 205.8  171.1     165.2 to 196.9
-``ring_clk``  SS      63.1 to 65.3    64.3
-``ring_clk``  FF      39.0 to 40.8    40.1
+``clk``       SS      248.0 to 295.1  266.3     250.4 to 295.1
+``clk``       FF      160.0 to 190.3  169.8     160.5 to 190.3
+``ring_clk``  SS      64.9 to 67.5    66.4
+``ring_clk``  FF      38.6 to 41.4    40.6
 ============  ======  ==============  ========  =====================
 
-The macro lines of the report look like this (R09, three of twenty):
+The macro lines of the report look like this (R12, three of twenty):
 
 .. code-block:: text
 
    macro clock pin                                        SS       FF  lead_SS  lead_FF
-   u_bank_eig.u_sram0.u_macro/clk                      252.1    174.8      4.6      2.3
-   u_bank_hgt.u_sram3.u_macro/clk                      277.9    196.9    -21.8    -20.6
-   u_bank_wkb.u_sram2.u_macro/clk                      228.2    165.2     30.9      6.5
+   u_bank_eig.u_sram0.u_macro/clk                      295.1    190.3    -32.6    -23.3
+   u_bank_eig.u_sram2.u_macro/clk                      250.4    160.5     12.1      6.5
+   u_bank_tgt.u_sram1.u_macro/clk                      263.4    164.6      7.0      8.8
 
 The port budgets count from the mean arrival at the block's registers, not
 from its clock pin. A chip register that sends to or receives from the block
 must therefore see its clock about one mean insertion later than the block's
-``clk`` pin does, 260 ps at SS and 171 ps at FF in R09. Where the chip's
+``clk`` pin does, 266 ps at SS and 170 ps at FF in R12. Where the chip's
 clock to such a register arrives later than that, the difference comes out of
 the 400 ps and 450 ps outside the block at SS. Where it arrives earlier, the
 chip's data can change before the block's registers have taken the previous
@@ -213,14 +213,15 @@ free, so that one model holds both the functional and the shift arcs. The
 session first checks that every cell of the layout has a view at its corner,
 so a change of Vt flavor cannot leave cells untimed. The models' setup and
 hold checks at the inputs include the block's 5% OCV. Their clock-to-output
-arcs are the corner's plain delays (in R08, about 460 ps from ``clk`` to
-``phs_valid`` at SS into a light load), so the chip's own derates apply to
+arcs are the corner's plain delays (in R12, 396 to 420 ps from ``clk`` to
+``phs_valid`` at SS at the lightest load of the table), so the chip's own derates apply to
 them as to its cells. No path from or to a port passes through a macro: on the
-layout of run R09, timing paths from every input and to every output through
-the macros' 5,400 pins came out empty.
+layout of run R12, which is the 1.1 layout, timing paths from every input
+and to every output through the macros' 5,394 pins came out empty.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
-parasitics, apart from rounding in the last digit, and are named by corner so
+parasitics (in R12, the same total capacitance on all 155,045 nets, with the
+resistance differing in the last digit on 100 nets), and are named by corner so
 that each is read with its own corner. The hand-off SDCs are written by
 ``flow/handoff_sdc.tcl`` as sign-off reads the modes, with ``scan_en`` held by
 case analysis. The port delays name a register clock pin whose arrival, on

@@ -1,7 +1,7 @@
 R09 Sign-off of release 1.0 from a clean checkout
 =================================================
 
-Layout and sign-off of commit ``16bc7be`` (tag ``v1.0``, RTL of the freeze
+Layout and sign-off of commit ``16bc7be`` (release 1.0, RTL of the freeze
 ``1e27ffc``), run as ``SIGNOFF_JOBS=6 make signoff`` in a fresh clone beside
 the project's folder, with ``build/`` linked to an empty folder. It took
 74 minutes: 8 from synthesis to the hand-off files, 62 of ``signoff run``

@@ -3,7 +3,7 @@ R10 Release run of release 1.0
 
 ``signoff run signoff/langen_ffs.toml --release -j 6 --out
 build/signoff/release`` on the build of R09, in the same clone of commit
-``16bc7be`` (tag ``v1.0``), right after ``make signoff`` ended. It built
+``16bc7be`` (release 1.0), right after ``make signoff`` ended. It built
 nothing and took 69 minutes. A release run takes every check, with no
 ``--only`` and nothing pending, and its report marks the run as a release.
 
