@@ -2,6 +2,7 @@
 # Equivalence of the placed netlist with the RTL: eqcheck, against a
 # reference that gatesyn writes from the RTL.
 # Usage: tools/eqcheck.sh NETLIST STAGES_DIR OUT_DIR
+# DESIGN_JSON names another design.json, such as a patched copy's.
 set -euo pipefail
 
 netlist=$(realpath "$1")
@@ -16,8 +17,13 @@ rm -rf "$work/ref" "$work/net" "$work/st"
 mkdir -p "$work/ref" "$work/net"
 cp -r "$stages" "$work/st"
 
-libs=$(tclsh <<'TCL'
+# A netlist from the clock tree on also holds the tree's SLVT buffers
+# (WITH_CLOCK_VT=1)
+libs=$(WITH_CLOCK_VT=${WITH_CLOCK_VT:-0} tclsh <<'TCL'
 source flow/config.tcl
+if {$::env(WITH_CLOCK_VT)} {
+    lappend lib_flavors $clock_vt
+}
 puts [join [corner_libs SS] " "]
 TCL
 )
@@ -25,7 +31,7 @@ lib_args=()
 for lib in $libs; do
     lib_args+=(--lib "$lib")
 done
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
 
 # Scan is compared in functional mode: scan_en held low, and the scan
 # outputs, which the RTL ties low, taken off both sides.
