@@ -175,3 +175,12 @@ clean:
 
 # Back end: clock tree to GDS, hand-off views and the own checks
 include flow/backend.mk
+
+# Functional ECO after release 1.1: patches applied to a copy (make eco-src),
+# the layout change on the 1.1 database, and its whole sign-off
+include eco/eco.mk
+include eco/layout.mk
+
+.PHONY: signoff-eco1
+signoff-eco1:
+	scripts/signoff_eco.sh $(SIGNOFF_JOBS)

@@ -2,7 +2,13 @@
 # repaired on extracted wires, with only the changed nets routed again
 
 source flow/backend_common.tcl
-load_stage $backend_dir route
+
+# The routed stage to repair, and the setup slack to repair to. A
+# functional ECO gives its own stage (ECO_INPUT) and may ask for a margin
+# (ECO_SETUP_MARGIN, ps) on its new paths.
+set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+load_stage $backend_dir $input_stage
 read_backend_timing 1
 begin_hold_list eco
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -124,11 +130,12 @@ proc delay_macro_clock {name round} {
 }
 
 proc misses {} {
+    global setup_margin
     set found {}
     if {[llength [leading_macros]]} {
         lappend found "macro lead"
     }
-    if {[sta::worst_slack -max -scene SS] < 0} {
+    if {[sta::worst_slack -max -scene SS] < $setup_margin} {
         lappend found setup
     }
     foreach corner {SS FF} {
@@ -187,7 +194,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         puts "eco round $round: $cell in series on the clock of $name"
     }
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
     set names [instance_names]
     repair_timing -hold -hold_margin 2
     record_new_buffers $names eco

@@ -2,7 +2,13 @@
 # settings. Reads CHECK_DEF (default: the placed design), then sources
 # CHECK_EDIT if set, a test case that spoils the design. Exits 1 on a fault.
 
-source flow/common.tcl
+# A routed design (CHECK_ROUTED set) holds the clock tree's SLVT cells, whose
+# views come with the back end's settings, and fill, which is not counted
+if {[info exists ::env(CHECK_ROUTED)]} {
+    source flow/backend_common.tcl
+} else {
+    source flow/common.tcl
+}
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/detail_place.def"}]
 read_views
 read_def $def_file
@@ -44,6 +50,9 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master getName] eq $macro_master} {
         set macro_area [expr {$macro_area + $area}]
