@@ -322,3 +322,37 @@ top-level testbench (``+test=NAME``).
      - The cause was read in the placement and routing reports before the
        record was written again from the 1.1 layout.
      - R12 (record miss), R13 (record), R14
+   * - DR-42
+     - The patched copy's control unit bench did not build: its file list
+       lacked ``ffs_solve_timer``, which the patched sequencer instantiates.
+       The bench also left the new status ports open.
+     - serious
+     - The control bench compiles ``ffs_solve_timer``, connects the status
+       ports and checks ``solve_time`` against its own count in every cycle.
+     - ``make eco-units``
+   * - DR-43
+     - The solve-time rule for a core reset did not say what happens when
+       the reset comes after the last phase beat moves but before the edge
+       that counts the frame. Neither ``frame_count`` nor ``solve_time``
+       counts that frame, and both read 0 after the reset.
+     - minor
+     - The interface states that a frame whose count edge comes while the
+       core is in reset is not reported.
+     - interface, section Solve time
+   * - DR-44
+     - The ingest's ``store_latency`` assertion, which the 19-cycle start of
+       the solve timer rests on, is clocked by the gated ingest clock and
+       checks one direction only, so it would not see a gate closed inside
+       the window or a missing ``frame_stored``.
+     - minor
+     - Open. The assertion stays as it is. The top bench checks every
+       frame's ``solve_time`` against its own count of the cycles between
+       the two port beats, which a wrong start would fail.
+     - top bench, every frame of every run
+   * - DR-45
+     - The Solve time section said that the field changes on the edge after
+       the last phase beat, which is true of the core's field. The ring's
+       status word follows with the next exchange.
+     - minor
+     - The section says so.
+     - interface, section Solve time; bench ring-read sweep

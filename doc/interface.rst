@@ -113,11 +113,41 @@ bits      field             meaning
 35        ``err_ring``      a ring frame had the wrong length or ``STEPS`` = 0
 34:32     0
 31:16     ``frame_count``   output frames completed since the core reset
-15:0      0
+15:0      ``solve_time``    half the solve time of the last output frame,
+                            in ``clk`` cycles, saturating at 0xFFFF
 ========  ================  ===============================================
 
 The error flags are sticky until the reset of their own domain (``err_ring``
-is the ring's, the others the core's).
+is the ring's, the others the core's). Release 1.1 reads 0 in bits 15:0.
+
+Solve time
+~~~~~~~~~~
+
+``solve_time`` is ``min(floor((E - S) / 2), 0xFFFF)``, where ``S`` is the
+``clk`` edge on which a target frame's last beat (beat 2,047) moves, and
+``E`` the edge on which the last beat of that frame's phase frame moves
+(``phs_valid`` and ``phs_ready`` high). ``E - S`` is the solve time of the
+Langen-FFS specification, section Solve time, and below 0xFFFF twice
+``solve_time`` is ``E - S`` or one less.
+
+- A frame that is stored while the previous frame is still in its solve or
+  output counts from its own last target beat, so its wait is included.
+- Eigenvalue frames, dropped frames and frames abandoned by a ``tgt_first``
+  start no count and leave the field unchanged.
+- The core's field changes on the edge after ``E``, the same edge on which
+  ``frame_count`` counts that frame, so every status word carries a
+  ``frame_count`` and the ``solve_time`` of the frame it counted last. The
+  ring's status word follows with the next exchange.
+- From 131,070 cycles on, which a frame at ``STEPS`` = 4 with ``phs_ready``
+  high never reaches, it reads 0xFFFF.
+- A core reset clears it to 0 with ``frame_count``. A frame is not reported
+  when its count edge, the edge after ``E``, comes while the core is in
+  reset, even if its last phase beat has moved. A ring reset alone clears only the
+  ring's copy, and the next exchange brings the core's value back.
+
+Example: a frame whose last target beat moves on edge 5,000 and whose last
+phase beat moves on edge 89,501 took 84,501 cycles and reads 42,250
+(0xA50A).
 
 Configuration and status handshake
 ----------------------------------
@@ -150,12 +180,13 @@ synchronizer, so the logic leaves reset two edges of its own clock after the
 reset input rises.
 
 A core reset alone abandons any open frame, solve and output, clears
-``eig_valid``, the core's error flags and ``frame_count``, and starts an
-exchange when it ends, so it fetches the ring's current configuration.
-``tgt_ready``, ``phs_valid`` and ``phs_first`` fall as soon as ``rst_n`` falls
-and stay low until the core is out of reset. ``phs_data`` is not reset and
-holds its last value. The output frame that was cut is not resumed, and the
-next output frame starts with ``phs_first``.
+``eig_valid``, the core's error flags, ``frame_count`` and ``solve_time``,
+and starts an exchange when it ends, so it fetches the ring's current
+configuration. ``tgt_ready``, ``phs_valid`` and ``phs_first`` fall as soon
+as ``rst_n`` falls and stay low until the core is out of reset.
+``phs_data`` is not reset and holds its last value. The output frame that
+was cut is not resumed, and the next output frame starts with
+``phs_first``.
 
 A ring reset alone returns the configuration to its defaults, clears
 ``err_ring`` and clears the ring's copy of the core status. ``ring_out`` falls

@@ -303,8 +303,9 @@ transform engine  ffs_xform         P2 to P5, ``LANES`` streaming 1-D transforms
                                     with their tile address generators
 divider           ffs_divide        P3 coefficient times reciprocal eigenvalue
 phase output      ffs_phase         P6 HGT read, phase scale, phase port
-sequencer         ffs_seq           frame, solve and pass state, configuration
-                                    handshake, status, clock-gate enables
+sequencer         ffs_seq,          frame, solve and pass state, configuration
+                  ffs_solve_timer   handshake, status, clock-gate enables, and
+                  (from 1.2)        from release 1.2 the solve time
 register ring     ffs_ring          serial ring on ``ring_clk``
 memory            ffs_bank,         macro wrapper, channel registers, read mux,
                   ffs_sram          transport stage
@@ -349,6 +350,18 @@ steps plus P6's 2,048 beats. At ``STEPS`` = 4 this must stay under 100,000
 cycles from the last target point to the last phase point, with ``phs_ready``
 held high, for any input. ``STEPS`` above 4 cannot meet it, and the target is
 held only at 4.
+
+From release 1.2 the status word reports each frame's solve time in bits
+15:0, ``solve_time`` (Langen-FFS interface, section Solve time), which the
+patches in ``eco/`` add to the 1.1 RTL. It is ``floor((E - S) / 2)``,
+saturating at 0xFFFF, where ``S`` is the ``clk`` edge on which the frame's last target
+beat moves and ``E`` the edge on which its last phase beat moves. A frame
+stored while the previous one is still in its solve or output counts its
+wait, as the figure above does. At ``STEPS`` = 4 a frame takes at most about
+96,000 cycles (95,756 in the bench's stall run, queued behind a frame, run
+R13), which reads at most 48,000. Halving lets 16 bits hold up to 131,071
+cycles. Larger ``STEPS``, or a ``phs_ready`` that holds the output long, can
+take a frame past that, and the field then reads 0xFFFF.
 
 Clocks, resets and modes
 ------------------------
