@@ -259,7 +259,7 @@ top-level testbench (``+test=NAME``).
      - The resampler's arrays are packed, with the same registers, proved
        equal to the 1.0 RTL register by register. The configuration lists
        no moved registers.
-     - ``make rtl-proof`` and sign-off rtl alone (R11), sign-off rtl (R12)
+     - ``make rtl-proof`` and sign-off rtl alone (R11), sign-off rtl (R12, R14)
    * - DR-34
      - The README and the release note set the 2,076 compare points on random
        cycles beside the moved-register entry, as if they were its cost. They
@@ -280,7 +280,7 @@ top-level testbench (``+test=NAME``).
      - moderate
      - The integration notes state the specification's split, with the
        measured figure beside the block's share.
-     - sign-off ir (R12)
+     - sign-off ir (R12, R14)
    * - DR-37
      - Figures in the README, the release note and the integration notes that
        no run record gave: the views' sizes, the CI time, a clock-to-output
@@ -321,7 +321,7 @@ top-level testbench (``+test=NAME``).
      - minor
      - The cause was read in the placement and routing reports before the
        record was written again from the 1.1 layout.
-     - R12 (record miss), R13 (record), R14
+     - R12 (record miss), R13 (record), R14 (record check passed)
    * - DR-42
      - The patched copy's control unit bench did not build: its file list
        lacked ``ffs_solve_timer``, which the patched sequencer instantiates.

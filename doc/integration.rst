@@ -22,7 +22,7 @@ on M5 on the south edge, and the ring port, ``ring_clk``, ``rst_ring_n`` and
 the scan pins on M4 on the west edge. ``clk`` is at the middle of the north
 edge. The table below is generated from the final layout by
 ``scripts/pin_table.py``, and sign-off found it equal to the layout of run
-R13, which is the layout of release 1.1. ``make views`` writes it again as
+R14, the sign-off of release 1.1. ``make views`` writes it again as
 ``build/backend/handoff/langen_ffs.pins.rst``, and ``doc/pins.rst`` is its
 committed copy. The pin positions are set by the floorplan script, so a new
 layout keeps them unless the floorplan changes.
@@ -52,7 +52,7 @@ to the block's own. The specification (section Power grid) splits it, and the
 chip can design its grid to the chip's share:
 
 ==========================================  ============  ==========================
-share                                       allocation    measured (run R13)
+share                                       allocation    measured (run R14)
 ==========================================  ============  ==========================
 block, from the M8 crossings to the cells   1% (7 mV)     0.42% (2.94 mV) on VSS,
                                                           0.33% (2.32 mV) on VDD
@@ -80,8 +80,7 @@ macros, the insertion from the clock pin to every flop and macro clock pin
 flops alone. It then lists the arrival at each of the twenty macro clock pins
 and its lead over the registers that launch into it, and ends with a PASS or
 FAIL line against the targets. Arrivals are taken midway between early and
-late. The figures below are from run R12, whose layout is that of release
-1.1.
+late. The figures below are from run R14, the sign-off of release 1.1.
 
 ============  ======  ==============  ========  =====================
 clock         corner  insertion, ps   mean, ps  macro clock pins, ps
@@ -92,7 +91,7 @@ clock         corner  insertion, ps   mean, ps  macro clock pins, ps
 ``ring_clk``  FF      38.6 to 41.4    40.6
 ============  ======  ==============  ========  =====================
 
-The macro lines of the report look like this (R12, three of twenty):
+The macro lines of the report look like this (R14, three of twenty):
 
 .. code-block:: text
 
@@ -104,7 +103,7 @@ The macro lines of the report look like this (R12, three of twenty):
 The port budgets count from the mean arrival at the block's registers, not
 from its clock pin. A chip register that sends to or receives from the block
 must therefore see its clock about one mean insertion later than the block's
-``clk`` pin does, 266 ps at SS and 170 ps at FF in R12. Where the chip's
+``clk`` pin does, 266 ps at SS and 170 ps at FF in R14. Where the chip's
 clock to such a register arrives later than that, the difference comes out of
 the 400 ps and 450 ps outside the block at SS. Where it arrives earlier, the
 chip's data can change before the block's registers have taken the previous

@@ -2,15 +2,14 @@ Langen-FFS release 1.1
 ======================
 
 Release 1.1 is the block ``langen_ffs`` as commit ``6436a80``, with this note.
-Its release sign-off, ``SIGNOFF_RELEASE=1 make signoff`` from a clean
-checkout of that commit (run R14), is open: the first attempt rebuilt the
-block and passed every own check, but the sign-off command was stopped when
-the machine ran out of memory. Run R13 passed the whole sign-off on the same
-layout, though not as a release run:
+It is signed off: ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout
+of that commit (run R14) ran ``signoff run signoff/langen_ffs.toml
+--release`` on the rebuilt block and then every own check, all passing:
 
 .. code-block:: text
 
-   SIGNOFF PASS langen_ffs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS langen_ffs: 30 passed; not applicable: frozen, antenna, levels, faults
+   Sign-off: SIGNOFF PASS (exit 0; build/signoff/full/report.json)
 
 Commits after ``6436a80`` that touch the flow leave the 1.1 layout as it
 is, and each says so in its message.
@@ -72,7 +71,7 @@ marked "e" are estimates (section Estimates of release 1.0, which still
 holds).
 
 ==========================================  ================  ================  ================
-figure                                      limit             1.0 (R09)         1.1 (R12, R13)
+figure                                      limit             1.0 (R09)         1.1 (R14)
 ==========================================  ================  ================  ================
 setup at SS, func                           0 ps              +40.5 ps          +45.7 ps
 hold at FF, func and shift                  0 ps              +8.3 ps           +9.0 ps

@@ -22,6 +22,7 @@ R10    16bc7be     release run       +40.5 s   0         +8.3 s   0         0   
 R11    5805fcd     rtl alone
 R12    7e9b24e     sign-off, fail    +45.7 s   0         +9.0 s   0         0        145,236  24,578
 R13    b22b7dd     record run        +45.7 s   0         +9.0 s   0         0        145,236  24,578
+R14    6436a80     release sign-off  +45.7 s   0         +9.0 s   0         0        145,236  24,578
 R15    9f79571     ECO, part of      +30.4 s   0         +9.0 s   0                  145,832
                    sign-off
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
@@ -31,7 +32,7 @@ with extracted parasitics after routing; ``s`` sign-off's own figure. R10
 judged R09's build again with ``signoff run --release`` and built nothing.
 R11 ran sign-off's rtl check alone on the layout of the packed resampler.
 R12 failed on the record check alone, and R13 wrote the record again from
-the same layout. R15 is the solve-time ECO on the 1.1 layout, with a
+the same layout. R14 signed off release 1.1. R15 is the solve-time ECO on the 1.1 layout, with a
 sign-off run that was stopped before it ended.
 Sign-off's own figures are in the records.
 
@@ -39,8 +40,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_timing_fixes.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``,
 ``r06_signoff.rst``, ``r07_release_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_release_signoff.rst``, ``r10_release_run.rst``, ``r11_rtl_proof.rst``,
-``r12_release_1_1_record_miss.rst``, ``r13_record.rst`` and
-``r15_eco_layout.rst``.
+``r12_release_1_1_record_miss.rst``, ``r13_record.rst``,
+``r14_release_signoff.rst`` and ``r15_eco_layout.rst``.
 
 ``signoff.csv`` holds the main figures of R13, written by ``signoff run
 --record``. Sign-off's record check judges later runs against it. Before
