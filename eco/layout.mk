@@ -12,7 +12,7 @@ ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 ECO_PATCH := $(ECO_SYNTH)/$(TOP)_eco.v
 ECO_FINAL := $(ECO_BACKEND)/final.def
 
-.PHONY: eco-synth eco-layout eco-handoff eco-views eco-report eco-checks eco-check-hold-cells eco-check-vt eco-scan-flush eco-equivalence
+.PHONY: eco-synth eco-layout eco-handoff eco-views eco-report eco-checks eco-check-floorplan eco-check-floorplan-case eco-check-hold-cells eco-check-vt eco-scan-flush eco-equivalence
 
 eco-synth: $(ECO_NETLIST) $(ECO_PATCH)
 eco-layout: $(ECO_FINAL)
@@ -123,9 +123,24 @@ $(ECO_REPORT): $(ECO_TIMING) flow/eco_compare.py
 	mv $@.new $@
 	@cat $@
 
-# Own checks on the ECO'd block: hold cells with the 1.1 lists, Vt shares,
-# and the scan flush through every chain
-eco-checks: eco-check-hold-cells eco-check-vt eco-scan-flush
+# Own checks on the ECO'd block: floorplan and utilization (the 1.1
+# placed design plus what the ECO added), hold cells with the 1.1 lists, Vt
+# shares, and the scan flush through every chain
+eco-checks: eco-check-floorplan eco-check-hold-cells eco-check-vt eco-scan-flush
+ECO_CHECK_ENV := env CHECK_ROUTED=1 CHECK_DEF=$(ECO_FINAL) CHECK_ECO_BASE="$(PLACED) $(FINAL)"
+eco-check-floorplan: $(ECO_FINAL) $(PLACED) $(FINAL)
+	$(ECO_CHECK_ENV) $(CHECK_TOOL) scripts/check_floorplan.tcl
+
+# The bad input: the same check on the ECO'd block with 1,200 more flops
+# must fail on utilization
+eco-check-floorplan-case: $(ECO_FINAL) $(PLACED) $(FINAL)
+	@mkdir -p $(ECO_LOGS)
+	@if $(ECO_CHECK_ENV) CHECK_EDIT=tests/cases/eco_utilization_grow.tcl $(CHECK_TOOL) scripts/check_floorplan.tcl \
+	        > $(ECO_LOGS)/check_eco_utilization_grow.log 2>&1; then \
+	    echo "eco_utilization_grow: the check passed"; exit 1; fi
+	@grep "^FAIL utilization" $(ECO_LOGS)/check_eco_utilization_grow.log || \
+	    { echo "eco_utilization_grow: failed, but not on utilization"; tail -5 $(ECO_LOGS)/check_eco_utilization_grow.log; exit 1; }
+	@echo "eco_utilization_grow: the check failed on utilization, as it must"
 eco-check-hold-cells: $(ECO_FINAL)
 	python3 scripts/check_hold_cells.py $(ECO_FINAL) $(BACKEND)/hold_cells/*.txt $(ECO_BACKEND)/hold_cells/eco.txt
 

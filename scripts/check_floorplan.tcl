@@ -43,6 +43,55 @@ set die [$block getDieArea]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
 
+# Standard-cell area of a DEF's components, macros and fill left out; a
+# master that the views lack or a line that doesn't parse stops the check
+proc def_cell_area {file} {
+    global macro_master
+    set db [ord::get_db]
+    set dbu [[[ord::get_db_block] getTech] getDbUnitsPerMicron]
+    set area 0.0
+    set count 0
+    set in 0
+    set lines 0
+    set declared -1
+    set source [open $file]
+    while {[gets $source line] >= 0} {
+        if {!$in} {
+            if {[regexp {^COMPONENTS (\d+) ;} $line -> declared]} {
+                set in 1
+            }
+            continue
+        }
+        if {[regexp {^END COMPONENTS} $line]} {
+            set in 2
+            break
+        }
+        if {[regexp {^\s*\+} $line]} {
+            continue
+        }
+        if {![regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
+            close $source
+            error "$file: unparsed line in COMPONENTS: $line"
+        }
+        incr lines
+        if {[string match FILLER* $master_name] || [string match DECAP* $master_name] || $master_name eq $macro_master} {
+            continue
+        }
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL" || $master eq ""} {
+            close $source
+            error "$file: $name has master $master_name, which the views lack"
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        incr count
+    }
+    close $source
+    if {$in != 2 || $count == 0 || $lines != $declared} {
+        error "$file: no complete COMPONENTS section ($lines of $declared components read)"
+    }
+    return $area
+}
+
 # Utilization: cells, taps and macros over the core
 set cell_area 0.0
 set macro_area 0.0
@@ -65,9 +114,28 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set placed [expr {($cell_area + $macro_area) / $core_area}]
 set planned [expr {($cell_area_um2 + $macro_area) / $core_area}]
-check utilization [expr {$placed <= $utilization}] \
-    [format "%.1f%% placed (cells %.0f um2, macros %.0f um2, core %.0f um2), limit %.1f%%" \
-        [expr {100 * $placed}] $cell_area $macro_area $core_area [expr {100 * $utilization}]]
+if {[info exists ::env(CHECK_ECO_BASE)]} {
+    # An ECO on a routed database (CHECK_DEF) is held to the same figure as
+    # its base release: the placed design's utilization, here that of the
+    # base's placed DEF plus every cell area that the ECO added to the base's
+    # final DEF (CHECK_ECO_BASE = "PLACED.def FINAL.def"; fill not counted).
+    # The routed figure is printed beside it.
+    lassign $::env(CHECK_ECO_BASE) base_placed base_final
+    set base_areas {}
+    foreach file [list $base_placed $base_final] {
+        lappend base_areas [def_cell_area $file]
+    }
+    lassign $base_areas placed_area final_area
+    set added [expr {$cell_area - $final_area}]
+    set eco_placed [expr {($placed_area + $added + $macro_area) / $core_area}]
+    check utilization [expr {$eco_placed <= $utilization}] \
+        [format "%.2f%% placed with the ECO (base placed cells %.0f um2, ECO adds %.1f um2 to the base's %.0f um2 routed), %.2f%% routed, limit %.1f%%" \
+            [expr {100 * $eco_placed}] $placed_area $added $final_area [expr {100 * $placed}] [expr {100 * $utilization}]]
+} else {
+    check utilization [expr {$placed <= $utilization}] \
+        [format "%.1f%% placed (cells %.0f um2, macros %.0f um2, core %.0f um2), limit %.1f%%" \
+            [expr {100 * $placed}] $cell_area $macro_area $core_area [expr {100 * $utilization}]]
+}
 check outline [expr {abs($planned - $utilization) < 0.005}] \
     [format "core %.3f x %.3f um gives %.1f%% for the planned cell area %.0f um2" \
         [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {100 * $planned}] $cell_area_um2]
