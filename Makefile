@@ -159,11 +159,19 @@ signoff-function:
 signoff-early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
-# Whole sign-off: the block to GDS with its hand-off views, the sign-off
-# command on the final layout, then the project's own checks
-# (scripts/signoff.sh; SIGNOFF_JOBS sets the sign-off command's jobs)
+# Whole sign-off of the current release, 1.2: the 1.1 block to GDS, the
+# solve-time ECO on its final database, the sign-off command on the ECO's
+# configuration, then the project's own checks on the changed block
+# (scripts/signoff_eco.sh). make signoff-1.1 signs off release 1.1 alone:
+# the block to GDS with its hand-off views, the sign-off command on its final
+# layout, then its own checks (scripts/signoff.sh). SIGNOFF_JOBS sets the
+# sign-off command's jobs.
 SIGNOFF_JOBS ?= 4
+.PHONY: signoff-1.1
 signoff:
+	scripts/signoff_eco.sh $(SIGNOFF_JOBS)
+
+signoff-1.1:
 	scripts/signoff.sh $(SIGNOFF_JOBS)
 
 # Continuous integration, the README's test command
@@ -180,7 +188,3 @@ include flow/backend.mk
 # the layout change on the 1.1 database, and its whole sign-off
 include eco/eco.mk
 include eco/layout.mk
-
-.PHONY: signoff-eco1
-signoff-eco1:
-	scripts/signoff_eco.sh $(SIGNOFF_JOBS)

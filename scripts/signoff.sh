@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Whole sign-off, as `make signoff` runs it: the block to GDS with its
+# Whole sign-off of release 1.1, as `make signoff-1.1` runs it (and `make
+# signoff` did up to release 1.1): the block to GDS with its
 # hand-off views, the sign-off command on the final layout in both modes at
 # every corner, then each of the project's own checks in turn (a failure is
 # printed and the run goes on). Ends with one line per own check

@@ -49,7 +49,8 @@ options=()
 signoff run signoff/langen_ffs_eco1.toml -j "$jobs" --out "$out" "${options[@]}" 2>&1 | tee "$log_dir/signoff_run.log"
 verdict=${PIPESTATUS[0]}
 
-check eco1_utilization env CHECK_ROUTED=1 CHECK_DEF=build/eco/backend/final.def make check-floorplan
+check eco1_utilization make eco-check-floorplan
+check eco1_utilization_case make eco-check-floorplan-case
 check eco1_clock_report grep -q "^clock report: PASS$" build/eco/backend/handoff/langen_ffs.clock.txt
 check eco1_hold_cells make eco-check-hold-cells
 check eco1_slvt_share make eco-check-vt
