@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the continuous-integration steps in three groups side by side, keeps
+# Runs the continuous-integration steps in four groups side by side, keeps
 # going after a failure, and ends with one count line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -17,6 +17,9 @@ for runner in "${runners[@]}"; do
     steps+=("unit bench $(basename "$runner" .sh)")
 done
 steps+=("sign-off function checks" "$flow_name" "${placed_names[@]}")
+eco_names=("ECO: patches applied to a copy" "ECO: model tests" "ECO: unit benches"
+           "ECO: sign-off function checks")
+steps+=("${eco_names[@]}")
 
 # The placed design, as the Makefile names it. The steps that read it get it
 # with make -o, so that none of them walks the flow's stamps while another
@@ -78,6 +81,24 @@ function_checks() {
     step "sign-off function checks" "${side_cores[@]}" make signoff-function
 }
 
+# The solve-time ECO: the patches applied to a copy, then the copy's model
+# tests, unit benches and function checks (design, bench, coverage,
+# mutants). The steps after the copy get it with make -o, so that none of
+# them makes it again while another reads it.
+eco_src=build/eco/src/design.json
+eco_checks() {
+    if ! step "${eco_names[0]}" make eco-src; then
+        local name
+        for name in "${eco_names[@]:1}"; do
+            step "$name" refuse "the patches did not apply"
+        done
+        return 1
+    fi
+    step "${eco_names[1]}" "${side_cores[@]}" python3 build/eco/src/model/test_model.py
+    step "${eco_names[2]}" "${side_cores[@]}" make -o "$eco_src" eco-units
+    step "${eco_names[3]}" "${side_cores[@]}" make -o "$eco_src" eco-signoff-function
+}
+
 # Flow, then the checks on the placed design side by side
 flow_chain() {
     local reason=""
@@ -102,6 +123,7 @@ start=$SECONDS
 benches &
 function_checks &
 flow_chain &
+eco_checks &
 wait
 echo "== all groups ended in $((SECONDS - start)) s"
 
