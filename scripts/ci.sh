@@ -83,8 +83,9 @@ function_checks() {
 
 # The solve-time ECO: the patches applied to a copy, then the copy's model
 # tests, unit benches and function checks (design, bench, coverage,
-# mutants). The steps after the copy get it with make -o, so that none of
-# them makes it again while another reads it.
+# mutants), the benches beside the function checks. The steps after the
+# copy get it with make -o, so that none of them makes it again while
+# another reads it.
 eco_src=build/eco/src/design.json
 eco_checks() {
     if ! step "${eco_names[0]}" make eco-src; then
@@ -94,9 +95,12 @@ eco_checks() {
         done
         return 1
     fi
-    step "${eco_names[1]}" "${side_cores[@]}" python3 build/eco/src/model/test_model.py
-    step "${eco_names[2]}" "${side_cores[@]}" make -o "$eco_src" eco-units
-    step "${eco_names[3]}" "${side_cores[@]}" make -o "$eco_src" eco-signoff-function
+    {
+        step "${eco_names[1]}" "${side_cores[@]}" python3 build/eco/src/model/test_model.py
+        step "${eco_names[2]}" "${side_cores[@]}" make -o "$eco_src" eco-units
+    } &
+    step "${eco_names[3]}" "${side_cores[@]}" make -o "$eco_src" eco-signoff-function &
+    wait
 }
 
 # Flow, then the checks on the placed design side by side
