@@ -13,3 +13,17 @@ langen_ffs,setup_slack_ns,0.04568
 langen_ffs,synth_cells,132789
 langen_ffs,timed_endpoints,147382
 langen_ffs,wire_length_um,1.0719e+06
+langen_ffs_eco1,bench_solve_cycles,84662
+langen_ffs_eco1,cell_area_um2,24652.4
+langen_ffs_eco1,core_area_um2,101506
+langen_ffs_eco1,die_area_um2,103231
+langen_ffs_eco1,excepted_endpoints,355
+langen_ffs_eco1,exceptions,17
+langen_ffs_eco1,hold_slack_ns,0.008967
+langen_ffs_eco1,max_delays_ns,1
+langen_ffs_eco1,period_ns,1
+langen_ffs_eco1,power_mw,191.648
+langen_ffs_eco1,setup_slack_ns,0.030387
+langen_ffs_eco1,synth_cells,132883
+langen_ffs_eco1,timed_endpoints,147718
+langen_ffs_eco1,wire_length_um,1.0853e+06

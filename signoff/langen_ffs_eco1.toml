@@ -100,3 +100,12 @@ max = 5
 [[goal]]
 figure = "nets_rerouted"
 max = 300
+
+# The frozen check's nets_rerouted also counts every new and every removed
+# net, one for each added and each removed cell of this change. This goal
+# holds the nets of the 1.1 layout whose wires changed, the count that the
+# goal above was written on, to the same bound.
+[[goal]]
+figure = "kept_nets_rerouted"
+value = "nets_rerouted - cells_added - cells_removed"
+max = 300
