@@ -356,3 +356,21 @@ top-level testbench (``+test=NAME``).
      - minor
      - The section says so.
      - interface, section Solve time; bench ring-read sweep
+   * - DR-46
+     - The ECO's goal on ``nets_rerouted`` (300) was written on the
+       project's own count of the 1.1 nets whose wires changed (232). The
+       frozen check's figure also counts every new and removed net, and
+       read 862, which no layout of this change can bring under 300.
+     - moderate
+     - Open. The goal is not raised and stands in ``signoff/pending``; a
+       second goal, ``kept_nets_rerouted``, holds the 1.1 nets to 300.
+     - sign-off goals (R16, R17)
+   * - DR-47
+     - The ECO's own utilization check read the routed ECO database, clock
+       tree and repair buffers included, against the 52% that the placed
+       1.1 design is held to, so it compared two different counts.
+     - minor
+     - The check holds the 1.1 placed design plus every cell area that the
+       ECO adds to the 52% (51.76%) and prints the routed figure beside it
+       (52.28%). A case that adds 1,200 flops makes it fail.
+     - ``make eco-check-floorplan`` and ``eco-check-floorplan-case`` (R16, R17)
