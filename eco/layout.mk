@@ -12,7 +12,7 @@ ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 ECO_PATCH := $(ECO_SYNTH)/$(TOP)_eco.v
 ECO_FINAL := $(ECO_BACKEND)/final.def
 
-.PHONY: eco-synth eco-layout eco-handoff eco-views eco-report eco-checks eco-check-floorplan eco-check-floorplan-case eco-check-hold-cells eco-check-vt eco-scan-flush eco-equivalence
+.PHONY: eco-synth eco-layout eco-handoff eco-views eco-report eco-checks eco-check-floorplan eco-check-floorplan-case eco-check-hold-cells eco-check-vt eco-scan-flush eco-equivalence eco-image
 
 eco-synth: $(ECO_NETLIST) $(ECO_PATCH)
 eco-layout: $(ECO_FINAL)
@@ -92,6 +92,15 @@ $(ECO_HANDOFF)/$(TOP).lef: $(ECO_HANDOFF)/$(TOP)_SS.lib
 
 $(ECO_HANDOFF)/$(TOP).%.sdc: $(ECO_FINAL) flow/handoff_sdc.tcl constraints/$(TOP).%.sdc $(ECO_SETTINGS)
 	$(call eco_run,sdc_$*,$(ECO_ENV) SDC_MODE=$* $(ECO_VIEWS_TOOL) flow/handoff_sdc.tcl)
+
+# Picture of the added cells on the 1.1 layout; runs/langen_ffs_eco1.png is
+# a copy
+eco-image: $(ECO_BACKEND)/reports/$(TOP)_eco1.png
+$(ECO_BACKEND)/reports/$(TOP)_eco1.png: $(ECO_FINAL) $(FINAL) flow/eco_image.py
+	@mkdir -p $(@D)
+	$(call eco_run,eco_image,$(FLOORPLAN_IMAGE_TOOL) -rd def_file=$(ECO_FINAL) -rd base_def=$(FINAL) \
+	    -rd lef_files="$(GDS_LEFS)" -rd out_file=$@ -r flow/eco_image.py)
+	@cat $(ECO_LOGS)/eco_image.log
 
 # Clock report: a hand-off file whatever its verdict, as for 1.1
 $(ECO_HANDOFF)/$(TOP).clock.txt: $(ECO_FINAL) scripts/clock_report.tcl
