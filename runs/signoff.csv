@@ -20,6 +20,7 @@ langen_ffs_eco1,die_area_um2,103231
 langen_ffs_eco1,excepted_endpoints,355
 langen_ffs_eco1,exceptions,17
 langen_ffs_eco1,hold_slack_ns,0.008967
+langen_ffs_eco1,kept_nets_rerouted,232
 langen_ffs_eco1,max_delays_ns,1
 langen_ffs_eco1,period_ns,1
 langen_ffs_eco1,power_mw,191.648
