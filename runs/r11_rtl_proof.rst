@@ -16,7 +16,7 @@ RTL change
 
 Commit ``92f4f58`` codes those arrays, the valid chains and ``read_line`` as
 packed arrays. Widths, resets and enables are unchanged, and no other file
-of ``rtl/`` differs from ``16bc7be``. ``make rtl-proof`` (``tools/eqcheck_rtl.sh``)
+of ``rtl/`` differs from ``16bc7be``. ``make rtl-proof`` (its script is in ``tools/``)
 proves ``ffs_resample`` equal to the freeze's, register by register. The
 golden is the 1.0 RTL as the synthesis tool's reference writes it, and the
 candidate is the new RTL as Yosys reads it:
