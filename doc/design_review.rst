@@ -8,8 +8,9 @@ The layout runs found DR-23 and DR-24, which changed the planned size, the
 outline and the clock tree, and a third review, given only the requirements
 and the corrected plan, worked its sections Planned size, Floorplan, Clocking
 and Power grid again and found DR-25 to DR-32. Reading release 1.0 as chip
-integration reads a hand-off found DR-33 to DR-37, and rebuilding it as 1.1
-found DR-38 to DR-40. Each row gives the failing case, its severity, the fix that is now in the
+integration reads a hand-off found DR-33 to DR-37, rebuilding it as 1.1
+found DR-38 to DR-41, and release 1.2's solve-time change, its bench and its
+ECO found DR-42 to DR-47. Each row gives the failing case, its severity, the fix that is now in the
 specification, and the test or run that covers it. "Bench" names a run of the
 top-level testbench (``+test=NAME``).
 
@@ -364,7 +365,7 @@ top-level testbench (``+test=NAME``).
      - moderate
      - Open. The goal is not raised and stands in ``signoff/pending``; a
        second goal, ``kept_nets_rerouted``, holds the 1.1 nets to 300.
-     - sign-off goals (R16, R17)
+     - sign-off goals (R16, R18)
    * - DR-47
      - The ECO's own utilization check read the routed ECO database, clock
        tree and repair buffers included, against the 52% that the placed
@@ -373,4 +374,4 @@ top-level testbench (``+test=NAME``).
      - The check holds the 1.1 placed design plus every cell area that the
        ECO adds to the 52% (51.76%) and prints the routed figure beside it
        (52.28%). A case that adds 1,200 flops makes it fail.
-     - ``make eco-check-floorplan`` and ``eco-check-floorplan-case`` (R16, R17)
+     - ``make eco-check-floorplan`` and ``eco-check-floorplan-case`` (R16, R18)

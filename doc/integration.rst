@@ -8,6 +8,44 @@ signals and grid on M1 to M7, and the chip's M8 and M9 grid and wires run over
 it. This page gives what chip integration needs to place, feed, clock and time
 the block. The port protocols are in the Langen-FFS interface.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one thing that the chip sees: bits 15:0 of the ring's
+status word, zero in 1.1, carry ``solve_time``, half the solve time of the
+last output frame (Langen-FFS interface, sections Register ring and Solve
+time). Firmware that reads the status word of a 1.1 block reads zero
+there. The change is an ECO on the 1.1 layout:
+
+* The outline, the ports, the pins and their order are those of 1.1. Sign-off's
+  frozen check against the 1.1 final database found none changed (run R18),
+  so ``doc/pins.rst`` holds for 1.2 and no pin table is written.
+* ``make eco-handoff`` writes the 1.2 views into
+  ``build/eco/backend/handoff/``, with the names and contents of the table
+  in section Hand-off views, each made by the same script as for 1.1 (the
+  timing models one corner a session).
+* The supply straps are those of 1.1; the block's IR drop is 0.42% on VSS
+  and 0.33% on VDD (run R18, sign-off's figures).
+* The clock tree is 1.1's, with the ECO's 84 new registers on its leaf
+  nets. The report of run R18:
+
+  ============  ======  ==============  ========  =====================
+  clock         corner  insertion, ps   mean, ps  macro clock pins, ps
+  ============  ======  ==============  ========  =====================
+  ``clk``       SS      248.0 to 295.5  266.4     250.6 to 295.5
+  ``clk``       FF      160.0 to 190.5  169.8     160.6 to 190.5
+  ``ring_clk``  SS      65.5 to 70.4    68.1
+  ``ring_clk``  FF      38.9 to 43.3    41.6
+  ============  ======  ==============  ========  =====================
+
+  The mean insertion of ``clk``, which the port budgets count from, moved by
+  0.1 ps at SS and not at FF, so a chip balanced to 1.1 needs no change.
+  ``ring_clk``'s mean grew by 1.7 ps at SS and 1.0 ps at FF, small against
+  its 5 ns budget.
+
+The rest of these notes gives 1.1's figures, which hold for 1.2 except
+where this section says otherwise.
+
 Outline and pins
 ----------------
 

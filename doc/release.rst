@@ -1,3 +1,219 @@
+Langen-FFS release 1.2, not signed off
+======================================
+
+Release 1.2 is the block ``langen_ffs`` of release 1.1 with one functional
+change, each frame's solve time in the ring's status word, made as an ECO on
+the 1.1 layout. It is commit ``995b6a3`` with this note; the commits after
+it change only documents and run records. It is **not signed off**: ``make
+signoff`` from a clean checkout of that commit (run R18) ended
+
+.. code-block:: text
+
+   SIGNOFF OPEN langen_ffs_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+   Own checks: PASS eco1_utilization, eco1_utilization_case, eco1_clock_report, eco1_hold_cells,
+               eco1_slvt_share, eco1_scan_flush, eco1_units_and_four_state_reset
+
+The one open item is the ECO's own goal on ``nets_rerouted``, which no
+layout of this change can meet as the goal is written (section Open item).
+Every other check of the sign-off command and every own check passed.
+``signoff run signoff/langen_ffs_eco1.toml --release``, which allows no
+open item, was not run. Release 1.1 stays the signed-off block, and ``make
+signoff-1.1`` signs it off alone.
+
+The change
+----------
+
+Bits 15:0 of the ring's status word, zero in 1.1, carry ``solve_time``:
+half the ``clk`` cycles from the edge on which a target frame's last beat
+moves to the edge on which the last beat of that frame's phase frame moves,
+rounded down and held at 0xFFFF from 131,070 cycles on. A frame that waits
+behind the previous frame's solve or output counts its wait. The field
+changes on the edge that counts the frame in ``frame_count``, so one status
+snapshot carries both. Eigenvalue frames, dropped frames and abandoned
+frames leave it alone, a core reset clears it, and a ring reset alone clears
+only the ring's copy, which the next exchange brings back. The Langen-FFS
+interface, section Solve time, gives the exact rule, and the Langen-FFS
+specification, section Solve time, the figure it measures.
+
+The change is two patches in ``eco/``; ``make eco-src`` applies them to a
+copy in ``build/eco/src``, so ``rtl/`` and ``make`` still build 1.1:
+
+* ``eco/rtl.patch``: a new unit ``ffs_solve_timer`` in the sequencer, which
+  reads only register outputs of the 1.1 design (the ingest's
+  ``frame_stored``, the sequencer's state and start pulses, the phase unit's
+  done) and keeps two counts, one for the frame in its solve or output and
+  one for a frame stored behind it; the field in the sequencer's status
+  snapshot; and the field in the ring's status word, loaded from the
+  snapshot at each exchange. The ingest
+  gains only an assertion, ``store_latency``, on which the timer's start
+  rests (design review DR-44).
+* ``eco/bench.patch``: the reference model's status word and its tests; the
+  top-level bench's check of ``solve_time`` at every frame that completes,
+  against the bench's own count of the cycles between the two port beats
+  (the workload run, the run that stalls the resampler on every pair, frames
+  queued behind an output and behind a solve, eigenvalue and dropped frames,
+  a core reset between the two beats, a ring reset, status snapshots at ring
+  edges one apart around the one that first loads the new value, and
+  saturation, with the last phase beat held until the count reaches 131,069
+  to 131,072 cycles, once while a second frame waits), as
+  ``+test=solve_time``, and in every other run at every frame;
+  and the control unit bench's check of the field in every cycle.
+
+How the ECO is made
+-------------------
+
+``make eco-handoff`` starts from the 1.1 final database that ``make
+handoff`` builds, and changes nothing in the 1.1 scripts or settings:
+
+#. The patched copy is synthesized as 1.1 was. ``flow/eco_cones.py``
+   compares its netlist with the 1.1 netlist and keeps the cones that
+   differ or that new registers reach, cut where the 1.1 layout already
+   holds the same logic: 84 registers, 348 logic cells, 16 D pins of 1.1
+   registers (``u_ring.shift[15:0]``) rewired, 58 nets of the layout used
+   again.
+#. ``flow/eco1_edit.tcl`` adds those cells and places them in free sites
+   near the ring's cells or the sequencer's status registers, each pulled
+   toward the nets it joins; it connects the new registers to leaf nets
+   of the existing clock tree within its loads, shares them among the scan
+   chains of their clock at the chains' ends, and removes the 17 gates that
+   made the ring's bits 15:0 as zeros.
+#. ``flow/eco.tcl``, the 1.1 ECO stage's script, repairs setup, hold, slew
+   and load on extracted wires, with the 1.1 cells locked around
+   legalization, and routes only the changed nets again;
+   ``flow/finish.tcl`` writes the final database and netlist; GDS, views,
+   SDCs and the clock report follow as for 1.1, into
+   ``build/eco/backend/handoff/``.
+
+``runs/langen_ffs_eco1.png`` (made by ``make eco-image`` from R17's build)
+shows where the 613 added cells went: 471 of them lie within 83 x 122 um
+at the west end, by the ring, and most of the others are hold buffers (71
+in all) and slew buffers on 1.1 nets that the new cells load (101 in all)
+across the die.
+
+.. image:: ../runs/langen_ffs_eco1.png
+   :alt: the ECO's added cells in red on the 1.1 layout, and the west end enlarged
+   :width: 700
+
+The ECO's figures against its goals
+-----------------------------------
+
+The goals were written after the first layout and before the first whole
+sign-off run, from the change's estimate: the patch netlist's 432 cells and 84 registers, some 40% more for
+scan, clock and hold repair, and the 1.1 cells next to the new logic that
+the repair may touch. Figures are the sign-off command's frozen check in
+R18, whose start is the 1.1 final database.
+
+========================  ======  ======  ================================
+figure                    goal    R18     met
+========================  ======  ======  ================================
+cells added               700     613     yes
+cells removed             20      17      yes
+cells resized             40      23      yes
+cells moved               5       2       yes
+nets rerouted             300     862     no, open (section Open item)
+``kept_nets_rerouted``    300     232     yes
+========================  ======  ======  ================================
+
+``kept_nets_rerouted`` is ``nets_rerouted`` less the added and removed
+cells, one new or removed net each: the nets of the 1.1 layout whose wires
+changed. The frozen check kept the ports, the pins and their order, the outline and
+the placement of every 1.1 cell, except the 17 removed gates and the two
+cells that the repair resized and legalization moved to the nearest free
+site, each listed with its reason in ``signoff/langen_ffs_eco1.toml``.
+
+Main figures against 1.1
+------------------------
+
+Sign-off's figures unless marked "own"; 1.1 from R14, 1.2 from R18.
+Figures marked "e" rest on the macro's typical-only view or its estimated
+3 mW (section Estimates of release 1.0, which still holds).
+
+==========================================  ================  ================  ================
+figure                                      limit             1.1 (R14)         1.2 (R18)
+==========================================  ================  ================  ================
+setup at SS, func                           0 ps              +45.7 ps          +30.4 ps
+setup at SS, shift                          0 ps              +725.7 ps         +679.6 ps
+hold at SS / TT / FF                        0 ps              +31.8 / +18.9 /   +31.8 / +18.9 /
+                                                              +9.0 ps           +9.0 ps
+clock skew (sign-off)                       80 ps             39.3 ps           40.6 ps
+clock insertion at SS, ``clk`` (own)        350 ps            295.1 ps          295.5 ps
+clock skew at SS, ``clk`` (own)             80 ps             47.1 ps           47.5 ps
+macro clock lead at FF (own)                12 ps             8.8 ps            8.9 ps
+hold buffers (own)                          10% of cell area  0.97%             0.99%
+SLVT cells (own)                            28%               0.8%              0.8%
+utilization, placed with the ECO (own)      52%               51.7%             51.76%
+utilization after layout                    52%, which sized  52.21%            52.28%
+                                            the outline
+standard cells after layout                 none              145,236           145,832
+cell area                                   none              24,577.5 um2      24,652.4 um2
+routed wire                                 none              1.0719e6 um       1.0853e6 um
+power on the sustained workload             none              191.6 mW at TT,   191.6 mW at TT,
+                                                              e                 e
+static IR drop per rail, VSS / VDD          3%                0.42% / 0.33%, e  0.42% / 0.33%, e
+registers                                   none              35,436            35,520
+rtl: compare points on random cycles        none              2,083 of 109,156  2,078 of 109,408
+mutants caught, all / control draws         none              29/30, 18/20      29/30, 18/20
+die                                         103,232 um2       103,231 um2       103,231 um2
+solve time, stall run                       100,000 cycles    95,756 cycles     95,756 cycles
+==========================================  ================  ================  ================
+
+The worst setup path at SS is new logic: ``u_seq.warp_start`` to
+``u_seq.u_solve_timer.cur_cycles[9]``, the timer's saturating count. Hold
+is unchanged at every corner (at FF, ``u_phase.phs_data[29]`` to
+``u_phase.skid_data[28]``). The ECO's status registers
+``u_ring.snap_solve_time`` end the worst shift-mode output path at FF. The
+utilization after layout, 52.28%, is over the 52% that sized the outline,
+as 1.1's 52.21% is; the own check holds the 1.1 placed design plus the
+ECO's added cell area to 52% (design review DR-47).
+
+The same three mutants survive as in 1.1 (in ``u_xform``, the TGT bank and
+``u_seq.mean``). Of the 30 mutants of the ``all`` draw, one (number 18)
+fell in the solve timer, and the bench caught it.
+
+Views
+-----
+
+``make eco-handoff`` writes the 1.2 views to ``build/eco/backend/handoff/``,
+with the names and contents of 1.1's (the integration notes, section
+Hand-off views; sizes from R17's build): the GDS (225 MB), the abstract LEF (52 KB), timing models
+at SS, TT and FF (448 to 455 KB, one corner a session), SPEF (183 MB each),
+the final netlist with the scan chains (20.6 MB), the SDC of each mode and
+the clock report. The frozen check found the ports, pins and pin order
+unchanged, so ``doc/pins.rst``, the 1.1 pin table, holds for 1.2, and no
+pin table is written.
+
+Open item
+---------
+
+``langen_ffs_eco1:goals:nets_rerouted`` stands in ``signoff/pending``: 862
+nets rerouted against the goal of 300. The goal was written on the
+project's own count of the 1.1 nets whose wires changed. The frozen check
+also counts each new net, one for each of the 613 added cells, and each of
+the 17 removed nets. The patch netlist alone adds 432 cells, so no layout of
+this change can meet 300 on that count. The goal is not raised; the second
+goal, ``kept_nets_rerouted``, holds the 1.1 nets to 300 (232 in R18), and
+the design review lists the item as DR-46. Until the goal is settled, the
+ECO's configuration ends SIGNOFF OPEN and cannot pass ``--release``.
+
+Known limits
+------------
+
+The limits of release 1.1 hold. Besides:
+
+* The ingest's ``store_latency`` assertion, which the timer's start rests
+  on, is clocked by the gated ingest clock and checks one direction only
+  (design review DR-44, open). The top bench checks every frame's
+  ``solve_time`` against its own count of the port beats, which a wrong
+  start fails.
+* The ECO's repair added 71 hold buffers, and the worst setup slack at SS
+  fell by 15.3 ps to a path in the new timer.
+* No proof compares the patched RTL with the 1.1 RTL outside the change,
+  since the two differ by design. That the rest of the function is
+  unchanged rests on the benches, coverage and mutants of the patched copy,
+  and sign-off's equiv and rtl checks compare the layout with the patched
+  RTL.
+
+
 Langen-FFS release 1.1
 ======================
 
@@ -12,7 +228,9 @@ of that commit (run R14) ran ``signoff run signoff/langen_ffs.toml
    Sign-off: SIGNOFF PASS (exit 0; build/signoff/full/report.json)
 
 Commits after ``6436a80`` that touch the flow leave the 1.1 layout as it
-is, and each says so in its message.
+is, and each says so in its message. Since release 1.2, ``make signoff``
+signs off 1.2, and ``make signoff-1.1`` runs what R14 ran as ``make
+signoff``.
 
 What changed since 1.0
 ----------------------

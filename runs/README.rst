@@ -25,6 +25,12 @@ R13    b22b7dd     record run        +45.7 s   0         +9.0 s   0         0   
 R14    6436a80     release sign-off  +45.7 s   0         +9.0 s   0         0        145,236  24,578
 R15    9f79571     ECO, part of      +30.4 s   0         +9.0 s   0                  145,832
                    sign-off
+R16    955e9bf     ECO record run,   +30.4 s   0         +9.0 s   0         0        145,832  24,652
+                   goals fail
+R17    0f85885     ECO sign-off,     +30.4 s   0         +9.0 s   0         0        145,832  24,652
+                   fail (record)
+R18    995b6a3     ECO sign-off,     +30.4 s   0         +9.0 s   0         0        145,832  24,652
+                   open
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
@@ -32,8 +38,16 @@ with extracted parasitics after routing; ``s`` sign-off's own figure. R10
 judged R09's build again with ``signoff run --release`` and built nothing.
 R11 ran sign-off's rtl check alone on the layout of the packed resampler.
 R12 failed on the record check alone, and R13 wrote the record again from
-the same layout. R14 signed off release 1.1. R15 is the solve-time ECO on the 1.1 layout, with a
-sign-off run that was stopped before it ended.
+the same layout. R14 signed off release 1.1. R15 is the solve-time ECO on
+the 1.1 layout, with a sign-off run that was stopped before it ended. R16
+ran the ECO's whole sign-off and wrote its record; it failed on the goal
+``nets_rerouted`` alone, which ``signoff/pending`` then listed. R17 is
+``make signoff`` from a clean checkout; it failed on the record check
+alone, because the second goal's figure had not been recorded, and
+``signoff run --record --only frozen,goals`` on its build wrote it. R18 is
+``make signoff`` from a clean checkout again, release 1.2's sign-off run,
+ended SIGNOFF OPEN on the goal alone, with every other check and every
+own check passing.
 Sign-off's own figures are in the records.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
@@ -41,8 +55,12 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r06_signoff.rst``, ``r07_release_signoff.rst``, ``r08_signoff_pass.rst``,
 ``r09_release_signoff.rst``, ``r10_release_run.rst``, ``r11_rtl_proof.rst``,
 ``r12_release_1_1_record_miss.rst``, ``r13_record.rst``,
-``r14_release_signoff.rst`` and ``r15_eco_layout.rst``.
+``r14_release_signoff.rst``, ``r15_eco_layout.rst``, ``r16_eco_record.rst``,
+``r17_eco_signoff.rst`` and ``r18_eco_signoff.rst``. ``langen_ffs_floorplan.png`` is the 1.1
+layout's floorplan (``make floorplan-image``), ``langen_ffs_eco1.png`` the
+ECO's added cells on it (``make eco-image``, R17's build).
 
-``signoff.csv`` holds the main figures of R13, written by ``signoff run
---record``. Sign-off's record check judges later runs against it. Before
+``signoff.csv`` holds the main figures of R13 for ``langen_ffs`` and of
+R16 for ``langen_ffs_eco1`` (``kept_nets_rerouted`` from R17's build),
+written by ``signoff run --record``. Sign-off's record check judges later runs against it. Before
 R13 it held R08's figures, which R09 matched in all 16 figures.
