@@ -371,7 +371,7 @@ top-level testbench (``+test=NAME``).
        tree and repair buffers included, against the 52% that the placed
        1.1 design is held to, so it compared two different counts.
      - minor
-     - The check holds the 1.1 placed design plus every cell area that the
-       ECO adds to the 52% (51.76%) and prints the routed figure beside it
+     - The check holds the 1.1 placed design plus the cell area that the
+       ECO adds, net of the cells it removes and resizes, to the 52% (51.76%) and prints the routed figure beside it
        (52.28%). A case that adds 1,200 flops makes it fail.
      - ``make eco-check-floorplan`` and ``eco-check-floorplan-case`` (R16, R18)

@@ -22,10 +22,11 @@ there. The change is an ECO on the 1.1 layout:
   so ``doc/pins.rst`` holds for 1.2 and no pin table is written.
 * ``make eco-handoff`` writes the 1.2 views into
   ``build/eco/backend/handoff/``, with the names and contents of the table
-  in section Hand-off views, each made by the same script as for 1.1 (the
+  in section Hand-off views but for the pin table, each made by the same script as for 1.1 (the
   timing models one corner a session).
 * The supply straps are those of 1.1; the block's IR drop is 0.42% on VSS
-  and 0.33% on VDD (run R18, sign-off's figures).
+  and 0.33% on VDD (run R18, sign-off's figures), estimates as in section
+  Estimates.
 * The clock tree is 1.1's, with the ECO's 84 new registers on its leaf
   nets. The report of run R18:
 

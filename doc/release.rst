@@ -4,7 +4,8 @@ Langen-FFS release 1.2, not signed off
 Release 1.2 is the block ``langen_ffs`` of release 1.1 with one functional
 change, each frame's solve time in the ring's status word, made as an ECO on
 the 1.1 layout. It is commit ``995b6a3`` with this note; the commits after
-it change only documents and run records. It is **not signed off**: ``make
+it change only documents, run records and a comment line of a test input.
+It is **not signed off**: ``make
 signoff`` from a clean checkout of that commit (run R18) ended
 
 .. code-block:: text
@@ -15,7 +16,10 @@ signoff`` from a clean checkout of that commit (run R18) ended
 
 The one open item is the ECO's own goal on ``nets_rerouted``, which no
 layout of this change can meet as the goal is written (section Open item).
-Every other check of the sign-off command and every own check passed.
+Every own check and every other sign-off check that applies passed;
+antenna, rebuilt, levels and faults had nothing to judge (the kit has no
+antenna rules, and no view is rebuilt, no macro is a hardened block and no
+fault is listed).
 ``signoff run signoff/langen_ffs_eco1.toml --release``, which allows no
 open item, was not run. Release 1.1 stays the signed-off block, and ``make
 signoff-1.1`` signs it off alone.
@@ -87,8 +91,9 @@ handoff`` builds, and changes nothing in the 1.1 scripts or settings:
 ``runs/langen_ffs_eco1.png`` (made by ``make eco-image`` from R17's build)
 shows where the 613 added cells went: 471 of them lie within 83 x 122 um
 at the west end, by the ring, and most of the others are hold buffers (71
-in all) and slew buffers on 1.1 nets that the new cells load (101 in all)
-across the die.
+in all) and slew and load buffers on 1.1 nets that the new cells load (101
+in all)
+across the die (R17 record, section Picture).
 
 .. image:: ../runs/langen_ffs_eco1.png
    :alt: the ECO's added cells in red on the 1.1 layout, and the west end enlarged
@@ -97,8 +102,8 @@ across the die.
 The ECO's figures against its goals
 -----------------------------------
 
-The goals were written after the first layout and before the first whole
-sign-off run, from the change's estimate: the patch netlist's 432 cells and 84 registers, some 40% more for
+The first five goals were written after the first layout and before the
+first whole sign-off run, from the change's estimate: the patch netlist's 432 cells and 84 registers, some 40% more for
 scan, clock and hold repair, and the 1.1 cells next to the new logic that
 the repair may touch. Figures are the sign-off command's frozen check in
 R18, whose start is the 1.1 final database.
@@ -114,8 +119,9 @@ nets rerouted             300     862     no, open (section Open item)
 ``kept_nets_rerouted``    300     232     yes
 ========================  ======  ======  ================================
 
-``kept_nets_rerouted`` is ``nets_rerouted`` less the added and removed
-cells, one new or removed net each: the nets of the 1.1 layout whose wires
+``kept_nets_rerouted`` was added after R16, the first whole run, beside
+the goal that it failed (section Open item). It is ``nets_rerouted`` less
+the added and removed cells, one new or removed net each: the nets of the 1.1 layout whose wires
 changed. The frozen check kept the ports, the pins and their order, the outline and
 the placement of every 1.1 cell, except the 17 removed gates and the two
 cells that the repair resized and legalization moved to the nearest free
@@ -161,10 +167,11 @@ The worst setup path at SS is new logic: ``u_seq.warp_start`` to
 ``u_seq.u_solve_timer.cur_cycles[9]``, the timer's saturating count. Hold
 is unchanged at every corner (at FF, ``u_phase.phs_data[29]`` to
 ``u_phase.skid_data[28]``). The ECO's status registers
-``u_ring.snap_solve_time`` end the worst shift-mode output path at FF. The
+``u_ring.snap_solve_time`` start the worst shift-mode output-hold path at
+FF (+70.6 ps to ``scan_out[8]``). The
 utilization after layout, 52.28%, is over the 52% that sized the outline,
 as 1.1's 52.21% is; the own check holds the 1.1 placed design plus the
-ECO's added cell area to 52% (design review DR-47).
+ECO's net added cell area (75.0 um2) to 52% (design review DR-47).
 
 The same three mutants survive as in 1.1 (in ``u_xform``, the TGT bank and
 ``u_seq.mean``). Of the 30 mutants of the ``all`` draw, one (number 18)
@@ -174,7 +181,7 @@ Views
 -----
 
 ``make eco-handoff`` writes the 1.2 views to ``build/eco/backend/handoff/``,
-with the names and contents of 1.1's (the integration notes, section
+with the names and contents of 1.1's but for the pin table (the integration notes, section
 Hand-off views; sizes from R17's build): the GDS (225 MB), the abstract LEF (52 KB), timing models
 at SS, TT and FF (448 to 455 KB, one corner a session), SPEF (183 MB each),
 the final netlist with the scan chains (20.6 MB), the SDC of each mode and

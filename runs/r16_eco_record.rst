@@ -77,7 +77,7 @@ mutants                              29/30, 18/20      29/30, 18/20
 The worst setup path at SS is new logic: ``u_seq.warp_start`` to
 ``u_seq.u_solve_timer.cur_cycles[9]``, +30.4 ps. Hold is unchanged at
 every corner (``u_phase.phs_data[29]`` to ``u_phase.skid_data[28]``). The
-ECO's registers ``u_ring.snap_solve_time`` end the shift-mode output hold
+ECO's registers ``u_ring.snap_solve_time`` start the shift-mode output hold
 path at FF (+70.6 ps to ``scan_out[8]``). The three surviving mutants are
 those of 1.1 (27 in ``u_xform``, 106 in the TGT bank, 112 in
 ``u_seq.mean``). One of the 30 mutants of the ``all`` draw (number 18) was

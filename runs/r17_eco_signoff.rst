@@ -40,8 +40,8 @@ Why the record check failed
 ---------------------------
 
 The goal ``kept_nets_rerouted`` was added after R16 had written the ECO's
-record, so ``runs/signoff.csv`` held no figure for it. The other 15
-recorded figures matched R16's exactly. ``signoff run
+record, so ``runs/signoff.csv`` held no figure for it. The 14 figures
+that R16 recorded matched exactly. ``signoff run
 signoff/langen_ffs_eco1.toml --record --only frozen,goals -j 8 --out
 build/signoff/eco1_record`` on this build wrote the one figure
 (``kept_nets_rerouted=232``) and nothing else, and commit ``995b6a3``
@@ -119,6 +119,11 @@ Picture
 
 ``runs/langen_ffs_eco1.png`` was made from this build by
 ``flow/eco_image.py``: 613 cells added, 17 removed, 471 of the added cells
-within 83.4 x 121.5 um at the west end, 142 elsewhere. The same script
+within 83.4 x 121.5 um at the west end, 142 elsewhere. By name, in the
+ECO report's cell list (``build/eco/backend/reports/eco1.txt.cells``), the
+613 are the patch netlist's 432 cells (347 logic cells named ``eco1_*``,
+the 84 registers under their RTL names and one inverter,
+``eco1_u_rst_core._06_``), 101 slew and load buffers (``load_slew*``), 71 hold buffers (``hold*``) and 9 scan
+buffers (``eco1_scan_buffer_*``). The same script
 given the ECO's DEF as its own base stopped with ``no cell is new against
 the base DEF`` (exit 1).

@@ -5,9 +5,11 @@ R18: release 1.2's sign-off, make signoff from a clean checkout, SIGNOFF OPEN
 with ``build`` a link to an empty folder. It rebuilt the 1.1 block (``make
 handoff``), applied the ECO (``make eco-handoff``), ran ``signoff run
 signoff/langen_ffs_eco1.toml -j 8`` and then every own check. CI
-(``.ci/run`` on another clean clone of ``995b6a3``) ran beside the first
-half of it. The whole target took 79 minutes from 22:31 to 23:50 UTC; the
-sign-off run's last check, rtl, ended at 3,870 s.
+(``.ci/run`` on another clean clone of ``995b6a3``) ran beside its first
+15 minutes: the rebuild, the ECO and the start of the sign-off run. The
+whole target took 82 minutes, from 22:31 to 23:53 UTC; the sign-off run
+took 65 minutes (22:44 to 23:49), and its last check, rtl, ended at
+3,870 s.
 
 Verdict
 -------
