@@ -97,14 +97,19 @@ max = 40
 figure = "cells_moved"
 max = 5
 
+# The frozen check's nets_rerouted counts the 1.1 nets whose wires changed,
+# and also every new and every removed net, one for each cell that the change
+# adds or removes. On that count the bounds above, all set before the first
+# whole sign-off run of the change (R16), give 700 added + 20 removed + 300
+# changed 1.1 nets = 1,020. The goal was 300 until R18, written on the changed
+# 1.1 nets alone; it was restated on the check's own count after R18, from
+# these three bounds and not from any measured figure.
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 1020
 
-# The frozen check's nets_rerouted also counts every new and every removed
-# net, one for each added and each removed cell of this change. This goal
-# holds the nets of the 1.1 layout whose wires changed, the count that the
-# goal above was written on, to the same bound.
+# The 1.1 nets whose wires changed, the count that the goal of 300 was
+# written on, held to that bound.
 [[goal]]
 figure = "kept_nets_rerouted"
 value = "nets_rerouted - cells_added - cells_removed"
