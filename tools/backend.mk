@@ -11,6 +11,7 @@ VIEWS_TOOL := $(BACKEND_PNR)
 HANDOFF_SDC_TOOL := $(BACKEND_PNR)
 CLOCK_REPORT_TOOL := $(BACKEND_PNR)
 HOLD_REPORT_TOOL := $(BACKEND_PNR)
+PROBE_TOOL := $(BACKEND_PNR)
 
 # laypnr draws no picture, and the GDS merge is KLayout's
 FINAL_IMAGE_TOOL := QT_QPA_PLATFORM=offscreen openroad -exit
