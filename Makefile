@@ -16,9 +16,16 @@ DESIGN_JSON := design.json
 DESIGN_LIST = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
 RTL_FILES ?= $(call DESIGN_LIST,files)
 RTL_INCLUDES ?= $(call DESIGN_LIST,inc)
-FUNC_SDC := constraints/$(TOP).func.sdc
-SHIFT_SDC := constraints/$(TOP).shift.sdc
-FLOW_SETTINGS := flow/config.tcl flow/common.tcl
+# A speed grade (FLOW_GRADE, set by flow/grade.mk) has its settings in
+# flow/grade_NAME.tcl and its constraints in constraints/SDC_NAME.*.sdc, which
+# source the part's; without one, the 1.0 GHz part
+FLOW_GRADE ?=
+export FLOW_GRADE
+SDC_NAME ?= $(TOP)
+FUNC_SDC := constraints/$(SDC_NAME).func.sdc
+SHIFT_SDC := constraints/$(SDC_NAME).shift.sdc
+GRADE_SETTINGS := $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc)
+FLOW_SETTINGS := flow/config.tcl flow/common.tcl $(GRADE_SETTINGS)
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 HIERARCHY := $(BUILD)/synth/$(TOP).hier.v
@@ -52,7 +59,7 @@ endef
 # Synthesis
 $(STAMPS)/synth.sha256: FORCE
 	@test -n "$(RTL_FILES)" || (echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1)
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk flow/config.tcl)
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk flow/config.tcl $(GRADE_SETTINGS))
 
 $(NETLIST): $(STAMPS)/synth.sha256
 	$(call run,synth,$(SYNTH) $(BUILD)/synth $(FUNC_SDC) $(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES))
@@ -188,3 +195,6 @@ include flow/backend.mk
 # the layout change on the 1.1 database, and its whole sign-off
 include eco/eco.mk
 include eco/layout.mk
+
+# Speed grades of release 1.2's design: new layouts of the patched copy
+include flow/grade.mk

@@ -1,4 +1,8 @@
 # langen_ffs functional mode (ps, fF)
+#
+# The core clock's period (ps) is the speed grade's one parameter: a grade's
+# own constraints set langen_clk_period and source this file, so that every
+# other line is shared. Without it, the 1.0 GHz part.
 
 source /opt/signoff/sdc.tcl
 if {![info exists ::clock_tree_built]} {
@@ -6,8 +10,10 @@ if {![info exists ::clock_tree_built]} {
 }
 set signoff_run [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
 
+set clk_period [expr {[info exists ::langen_clk_period] ? $::langen_clk_period : 1000}]
+
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -66,7 +72,7 @@ set_output_delay {*}$outside -min 0 $ring_out_ports
 if {$signoff_run} {
     # The scan ports carry nothing in functional mode, where scan_en is low,
     # so they have no budget: bound their wires to one core period.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
     # An idle scan input has no hold relation to the clock.
     set_false_path -hold -from [get_ports {scan_in[*]}]
 } else {
@@ -89,12 +95,12 @@ if {$signoff_run} {
     set_max_delay 7000 -from $ring_scan_in
 }
 # The scan outputs carry nothing in functional mode: one core period.
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # Resets
 # rst_n and rst_ring_n are asynchronous and reach only the reset
 # synchronizers: bound the wire to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 # Reset assertion is asynchronous and release is synchronized, so the removal
 # check at the synchronizer's first flop has no meaning.
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
@@ -103,10 +109,10 @@ set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 # clk and ring_clk are asynchronous. Every crossing into ring_clk is a
 # two-flop synchronizer or data that the ring handshake holds still, so it
 # only needs a bound of one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound for the crossings back into clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,9 +1,15 @@
 # langen_ffs scan shift mode (ps, fF)
+#
+# The core clock's period (ps) is the speed grade's one parameter: a grade's
+# own constraints set langen_clk_period and source this file, so that every
+# other line is shared. Without it, the 1.0 GHz part.
 
 source /opt/signoff/sdc.tcl
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
+
+set clk_period [expr {[info exists ::langen_clk_period] ? $::langen_clk_period : 1000}]
 
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
@@ -61,7 +67,7 @@ set_output_delay {*}$outside -min 0 $ring_out_ports
 # Resets
 # rst_n and rst_ring_n are asynchronous and reach only the reset
 # synchronizers: bound the wire to one core period, as in functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 # Reset assertion is asynchronous and release is synchronized, so the removal
 # check at the synchronizer's first flop has no meaning.
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
@@ -69,10 +75,10 @@ set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 # Crossings
 # clk and ring_clk stay asynchronous in shift. No chain crosses, and the
 # functional crossings keep the bound of functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound for the crossings back into clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

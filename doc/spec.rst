@@ -542,3 +542,163 @@ chip the remaining 2% (14 mV) from its bumps to the crossings. R08 measured
 distance between its feed points, so a chip M8 grid four times coarser
 could use up the block's share, and the block must then be
 analysed again with the real crossings.
+
+1.1 GHz grade: plan
+-------------------
+
+Release 1.3 is a second speed grade of release 1.2's design (``rtl/`` with
+the ``eco/`` patches): a new layout that meets every target of this
+specification with ``clk`` at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C, with
+the same 5% OCV, 30 ps setup and 8 ps hold uncertainty, and that drops into
+the chip in place of release 1.2: the same die outline (639.36 x 161.46 um)
+and the same pins, with their shapes, layers, places and order. Every other
+target keeps its absolute figure: the port budgets (400 ps outside the block
+on the target port, 450 ps on the phase port, 5 ns on the ring), clock
+insertion at most 350 ps and skew at most 80 ps, hold at SS and FF in both
+modes, hold buffers under 10% of the standard-cell area, at most 28% of the
+cells SLVT, 3% static IR drop per rail, four-cycle macro reads, a solve
+within 100,000 cycles, M1 to M7, and DRC and LVS clean. The RTL, the bench
+and the patches stay as release 1.2 signs them off; the grade is made in
+the implementation.
+
+The grade's constraints are the part's with one parameter changed: the core
+clock's period, which also sets the one-period bounds on the scan, reset and
+crossing wires. ``constraints/langen_ffs_1g1.func.sdc`` and ``.shift.sdc``
+set it to 909 ps and source the part's files. The grade's flow settings are
+in ``flow/grade_1g1.tcl``; its layout is built in ``build/g1g1`` by the same
+stage scripts.
+
+Release 1.2 at 909 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Run R20 timed release 1.2's final database (R18's build) with the grade's
+functional constraints, as sign-off reads them, on its own SS parasitics
+(``make grade-probe PROBE_DIR=...``; ``scripts/grade_probe.tcl`` and
+``scripts/grade_probe.py``). Setup misses by 69.9 ps at worst, with a total
+of -13.77 ns over 766 endpoints of 132 registers. All are register to
+register. Nothing to or from a macro or a port misses:
+
+====================  ========  ===========================================
+paths                 slack ps  worst end
+====================  ========  ===========================================
+from the macros       +465.7    u_bank_tgt.u_sram0 output register
+to the macros         +233.7    u_bank_wka.u_sram0 address
+target port inputs    +48.5     u_ingest.tgt_ready
+target port outputs   +48.4     tgt_ready
+phase port inputs     +31.6     u_phase.phs_data[63] (from phs_ready)
+phase port outputs    +151.6    phs_first
+====================  ========  ===========================================
+
+A register's class comes from where the time of its worst path goes
+(``report_failing_paths``): wire where buffers and wire take over a quarter
+of the data path, clock where the capture clock comes 15 ps or more before
+the launch clock, else logic. By unit (worst path's launch, logic and wire
+in ps; gates on it; distance in um):
+
+======================  ====  ====  ===============  =====  ======  =====  ====  =====  =====
+unit                    regs  ends  classes          worst  launch  logic  wire  gates  um
+======================  ====  ====  ===============  =====  ======  =====  ====  =====  =====
+u_seq.u_solve_timer     2     24    wire 2           -69.9  85      403    406   10     357
+u_xform.g_shared        28    234   logic, clock     -53.7  102     708    92    18     16
+u_warp                  17    115   logic, clock     -50.8  119     734    38    16     17
+u_phase                 8     45    logic            -47.4  110     746    33    21     16
+u_resample              9     49    logic            -43.6  91      765    22    21     11
+u_xform.g_rotate        26    140   all three        -43.1  102     702    75    23     24
+u_xform.u_share0        9     56    logic, clock     -43.1  96      731    36    20     18
+u_seq                   1     16    wire             -36.9  86      316    464   9      335
+u_ingest.g_lane         14    29    logic            -36.7  130     740    19    21     6
+u_xform.g_tail          13    45    logic, clock     -30.3  101     751    30    20     13
+u_divide                3     11    logic, clock     -14.6  131     680    49    15     11
+u_xform.g_unit0         2     2     logic            -9.7   74     605    177   14     20
+======================  ====  ====  ===============  =====  ======  =====  ====  =====  =====
+
+(wire here counts buffers and wire together.) By class: 92 registers logic,
+35 clock, 5 wire (three in the sequencer and two in ``u_xform.g_rotate``);
+no macro or port path.
+
+- Logic. The datapaths of the transforms, the warper, the resampler, the
+  phase unit, the log units and the divider: 15 to 25 gates, 600 to 790 ps
+  of cells, under 50 ps of wire within 6 to 24 um, launched by scan flops
+  whose clock-to-output takes 74 to 131 ps. The worst path of
+  ``u_xform.g_shared[2]`` runs from ``a_wre[8]`` through 18 gates of the
+  complex multiply to ``b_rr_hi[18]``. Of the 4,817 cells on the worst paths
+  of the 766 endpoints, 3,447 are LVT and 1,370 RVT; none is SLVT.
+- Clock. 35 of the logic-bound registers lose 15 to 33 ps more because their
+  capture clock comes before their launch clock. On top of the tree's skew,
+  the 5% OCV derate takes about a tenth of the part of the 250 to 290 ps
+  insertion that launch and capture do not share.
+- Wire. ``u_seq.warp_start`` and ``u_seq.state`` reach the solve timer's
+  count and the status snapshot 335 to 357 um away, through 288 to 316 ps of
+  buffers and 118 to 148 ps of wire: release 1.2's ECO put the timer's cells
+  in the free space at the west end, away from the sequencer.
+- Macro and port: none misses.
+
+How each class closes
+~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis at 909 ps. ``make grade-synth`` (R20) maps the patched RTL for
+  the grade's period: 133,212 cells and 48,369.5 um2 with the macros,
+  against 132,903 and 48,294.7 at 1,000 ps, and its own estimate of the
+  layout misses 909 ps by 94 ps. Synthesis alone does not close the grade.
+- Vt in the logic cones. Setup repair after the clock tree and on global
+  routes may give logic cells the SLVT flavor (``setup_vts`` in
+  ``flow/grade_1g1.tcl``); design and hold repair keep to LVT and RVT. In
+  the kit's SS tables, SLVT takes 0.80 to 0.85 of LVT's delay at mid-table
+  (NAND2x1 23.7 against 27.9 ps, XOR2xp5 28.9 against 35.6, AO22x1 30.4
+  against 37.4, MAJx2 33.9 against 40.9) and RVT 1.24 to 1.31 times it. A
+  700 ps LVT path in SLVT gains 105 to 140 ps, twice the worst miss. All
+  4,817 cells on the worst paths would be 3.3% of the 146,000 cells; with the
+  clock tree's 0.8%, the SLVT share should come to 2 to 6%, against the 28%
+  allowed, and the clock tree keeps its SLVT buffers (about 1,100 cells).
+  The scan flops stay as the scan swap makes them (repair does not change
+  flops), so the launch times above stay.
+- Sizing: the same repair sizes cells within each flavor, as in the part.
+- Clock tree: built as the part's (SLVT buffers, clock wires estimated on
+  M5, the macros hung on the register tree after it), with the same targets;
+  R18 read 248 to 296 ps of insertion at SS and 47.5 ps of skew. The clock
+  class is logic-bound too, and closes with the Vt change; the repair's
+  small clock-tree changes cover near misses. No useful skew by hand unless
+  a path stays.
+- Wire: the new layout places the whole patched netlist, timing-driven, so
+  the solve timer's cells lie beside the sequencer's; the wire class should
+  go with it. If a path stays, the timer's registers get a region next to
+  ``u_seq``.
+- Ports. The budgets outside the block are absolute, so the block's own
+  share of each port path shrinks by 91 ps. An input path starts at the
+  outside budget from the mean clock arrival and must reach its register
+  before that register's clock arrives, one period later; an output path
+  starts with the tree's insertion at its launching register and must leave
+  the outside budget before the next edge at the mean arrival. On release
+  1.2's layout at 909 ps the target port keeps 48 ps each way and the phase
+  port 32 ps (inputs, where ``phs_ready`` enables the 64 ``phs_data``
+  registers) and 152 ps (outputs). The grade keeps the same pins, the port
+  buffers beside them and the same tree, so these paths keep their share;
+  repair sizes the ``phs_ready`` tree if it comes under the margin.
+- Macro reads: unchanged at four cycles by the RTL, with 234 ps or more to
+  spare.
+
+Costs
+~~~~~
+
+- Hold buffers. Hold does not depend on the period, but faster cells on
+  short paths need more padding. Release 1.2 held its hold cells to 0.99% of
+  the cell area (own check, R18); the grade should stay under 2%, against
+  10%.
+- Power at the workload. R18 read 191.6 mW at TT with leakage 2.65 mW
+  (1.4%), 116.5 mW of it in the macros. Switching and internal power scale
+  with the clock, to about 210 mW at 1.1 GHz; SLVT cells leak several times
+  more than LVT, so leakage grows to perhaps 4 to 6 mW, still about 2% of
+  the total. IR drop grows with the current, about 10%, from 0.42% of 3%.
+- Area. The flavors share footprints, so Vt changes cost no area; sizing
+  and hold padding add about 1 to 3% of cell area at the same outline. The
+  own utilization check holds the placed design to 52%.
+
+If the grade is not reached
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A class that stays after the Vt change gets, one at a time and each on a
+cause read in its paths: synthesis with more effort (``synthesize -effort
+high``, about 3% of the period); SLVT scan flops for the launching registers
+of the logic class (74 to 131 ps of launch); and useful skew for the clock
+class. A class that three such attempts leave failing stays open in
+``signoff/pending`` with the shortest period reached and what limits it.

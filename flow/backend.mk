@@ -92,7 +92,7 @@ $(HANDOFF)/$(TOP).pins.rst: $(FINAL) scripts/pin_table.py
 	@mkdir -p $(HANDOFF)
 	python3 scripts/pin_table.py $(FINAL) $@
 
-$(HANDOFF)/$(TOP).%.sdc: $(FINAL) flow/handoff_sdc.tcl constraints/$(TOP).%.sdc $(BACKEND_SETTINGS)
+$(HANDOFF)/$(TOP).%.sdc: $(FINAL) flow/handoff_sdc.tcl constraints/$(SDC_NAME).%.sdc $(BACKEND_SETTINGS)
 	$(call backend_run,sdc_$*,env SDC_MODE=$* $(HANDOFF_SDC_TOOL) flow/handoff_sdc.tcl)
 
 $(BACKEND)/reports/$(TOP)_routed.png: $(FINAL) flow/final_image.tcl

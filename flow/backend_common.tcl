@@ -65,6 +65,20 @@ proc read_backend_timing {tree_built} {
     set_wire_rc -clock -layer M5
 }
 
+# Setup repair. Where the settings let it (setup_vts holds the clock tree's
+# flavor), it may give logic cells that flavor too, within the cells that
+# the flow keeps out of repair; afterwards the flavor is kept out again, so
+# that design and hold repair stay with LVT and RVT.
+proc repair_setup {margin} {
+    global setup_vts clock_vt dont_use_cells
+    if {$clock_vt in $setup_vts} {
+        unset_dont_use [get_lib_cells *_ASAP7_75t_$clock_vt]
+        set_dont_use $dont_use_cells
+    }
+    repair_timing -setup -setup_margin $margin
+    set_dont_use [get_lib_cells *_ASAP7_75t_$clock_vt]
+}
+
 # Hold cells are counted against the cell area, so each stage that repairs
 # hold lists the buffers it added in hold_cells/STAGE.txt
 proc instance_names {} {

@@ -4,7 +4,7 @@ source flow/config.tcl
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set synth_netlist $build_dir/synth/$design_top.v
 set synth_hierarchy $build_dir/synth/$design_top.hier.v
-set func_sdc constraints/$design_top.func.sdc
+set func_sdc constraints/$sdc_name.func.sdc
 set_thread_count $threads
 
 proc read_views {} {

@@ -49,6 +49,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL*}
 # Synthesis
 set synth_corner SS
 
+# Constraints: constraints/$sdc_name.func.sdc and .shift.sdc
+set sdc_name $design_top
+
+# Vt flavors that setup repair may give the logic (flow/backend_common.tcl,
+# repair_setup); hold and design repair keep to vt_flavors
+set setup_vts $vt_flavors
+
 # Floorplan. The standard-cell area fixes the outline: 19,800 um2 from the
 # first full synthesis, plus 12% for the scan swap and 13% for the clock
 # tree, repair and hold buffers.
@@ -111,3 +118,9 @@ set scan_en_max_fanout 64
 
 # Placement
 set place_density 0.62
+
+# Speed grades: FLOW_GRADE names a file of settings, flow/grade_NAME.tcl,
+# that overrides the ones above. Without it, the 1.0 GHz part.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source flow/grade_$::env(FLOW_GRADE).tcl
+}

@@ -478,7 +478,7 @@ puts "cts: [llength $tree_cells] clock tree cells kept as built"
 read_backend_timing 1
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
+repair_setup 10
 
 # Hold at SS and FF, with room for what routing changes
 set before [instance_names]

@@ -194,7 +194,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         puts "eco round $round: $cell in series on the clock of $name"
     }
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup $setup_margin
     set names [instance_names]
     repair_timing -hold -hold_margin 2
     record_new_buffers $names eco

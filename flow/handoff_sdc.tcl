@@ -16,5 +16,5 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 # flow's variant, which leaves scan_en free in func.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc constraints/$design_top.$mode.sdc
+read_sdc constraints/$sdc_name.$mode.sdc
 write_sdc $handoff/$design_top.$mode.sdc

@@ -19,7 +19,7 @@ report_corner_timing global_route
 
 # Repair on global routes, then route again around the changes
 repair_design
-repair_timing -setup -setup_margin 5
+repair_setup 5
 set before [instance_names]
 repair_timing -hold -hold_margin 8
 record_new_buffers $before global_route

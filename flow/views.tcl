@@ -44,9 +44,22 @@ if {[llength $untimed]} {
 # the constraints are read without set_driving_cell. They are the flow's
 # variant of func, with scan_en free, so that the one model holds the shift
 # paths as well as the functional ones.
-set source [open $func_sdc]
-set lines [split [read $source] \n]
-close $source
+# A grade's constraints source the part's file, whose lines are spliced in
+# here so that its set_driving_cell goes too.
+proc sdc_lines {file} {
+    set source [open $file]
+    set lines {}
+    foreach line [split [read $source] \n] {
+        if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> inner]} {
+            lappend lines {*}[sdc_lines $inner]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $source
+    return $lines
+}
+set lines [sdc_lines $func_sdc]
 set view_sdc $backend_dir/reports/views_$corner.sdc
 set copy [open $view_sdc w]
 foreach line $lines {
