@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sums up a grade probe (scripts/grade_probe.tcl) by unit and by class.
+"""Sums up a grade probe (tools/grade_probe.tcl) by unit and by class.
 
 Usage: grade_probe.py PROBE_OUT
 

@@ -2,7 +2,8 @@
 # it: setup at SS in functional mode (the sign-off variant, scan_en held low)
 # on the layout's own SS parasitics. Input: PROBE_DIR (a back-end folder with
 # final.odb and handoff/langen_ffs_SS.spef; default build/eco/backend, release
-# 1.2) and FLOW_GRADE for the constraints. Writes to PROBE_OUT:
+# 1.2) and FLOW_GRADE for the constraints; PROBE_PERIOD (ps), if set, times
+# the part's constraints at that core period instead. Writes to PROBE_OUT:
 #   summary.txt   worst slack and TNS, and the worst path to and from the
 #                 macros and each port group
 #   failing.tsv   the worst late path of each register that misses, with
@@ -18,12 +19,16 @@ read_corner_views
 read_db $probe_dir/final.odb
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
+if {[info exists ::env(PROBE_PERIOD)]} {
+    set ::langen_clk_period $::env(PROBE_PERIOD)
+    set func_sdc constraints/$design_top.func.sdc
+}
 read_sdc $func_sdc
 read_spef $probe_dir/handoff/${design_top}_SS.spef
 
 set summary [open $out/summary.txt w]
 puts $summary "layout $probe_dir/final.odb"
-puts $summary "constraints $func_sdc"
+puts $summary "constraints $func_sdc[expr {[info exists ::langen_clk_period] ? " at $::langen_clk_period ps" : ""}]"
 puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 set macros [get_cells -filter "ref_name == $macro_master" *]
