@@ -24,7 +24,7 @@ export FLOW_GRADE
 SDC_NAME ?= $(TOP)
 FUNC_SDC := constraints/$(SDC_NAME).func.sdc
 SHIFT_SDC := constraints/$(SDC_NAME).shift.sdc
-GRADE_SETTINGS := $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc)
+GRADE_SETTINGS := $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(GRADE_EXTRA))
 FLOW_SETTINGS := flow/config.tcl flow/common.tcl $(GRADE_SETTINGS)
 
 NETLIST := $(BUILD)/synth/$(TOP).v
@@ -166,16 +166,22 @@ signoff-function:
 signoff-early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
-# Whole sign-off of the current release, 1.2: the 1.1 block to GDS, the
-# solve-time ECO on its final database, the sign-off command on the ECO's
-# configuration, then the project's own checks on the changed block
-# (scripts/signoff_eco.sh). make signoff-1.1 signs off release 1.1 alone:
-# the block to GDS with its hand-off views, the sign-off command on its final
-# layout, then its own checks (scripts/signoff.sh). SIGNOFF_JOBS sets the
-# sign-off command's jobs.
+# Whole sign-off of the newest release, 1.3, the 1.1 GHz grade: the patched
+# copy to a new layout in build/g1g1 with its hand-off views, the sign-off
+# command on the grade's configuration, then the project's own checks on the
+# grade's layout (scripts/signoff_1g1.sh). make signoff-1.2 signs off release
+# 1.2, the 1.0 GHz part after its ECO: the 1.1 block to GDS, the solve-time
+# ECO on its final database, the sign-off command on the ECO's configuration,
+# then the own checks on the changed block (scripts/signoff_eco.sh). make
+# signoff-1.1 signs off release 1.1 alone: the block to GDS with its hand-off
+# views, the sign-off command on its final layout, then its own checks
+# (scripts/signoff.sh). SIGNOFF_JOBS sets the sign-off command's jobs.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff-1.1
+.PHONY: signoff-1.1 signoff-1.2
 signoff:
+	scripts/signoff_1g1.sh $(SIGNOFF_JOBS)
+
+signoff-1.2:
 	scripts/signoff_eco.sh $(SIGNOFF_JOBS)
 
 signoff-1.1:

@@ -10,7 +10,9 @@ and the corrected plan, worked its sections Planned size, Floorplan, Clocking
 and Power grid again and found DR-25 to DR-32. Reading release 1.0 as chip
 integration reads a hand-off found DR-33 to DR-37, rebuilding it as 1.1
 found DR-38 to DR-41, and release 1.2's solve-time change, its bench and its
-ECO found DR-42 to DR-47. Each row gives the failing case, its severity, the fix that is now in the
+ECO found DR-42 to DR-47. A review of the 1.1 GHz grade's plan (the
+specification, section 1.1 GHz grade: plan), by a reader who had no part in
+it and who also timed the grade's first layout, found DR-48 to DR-57. Each row gives the failing case, its severity, the fix that is now in the
 specification, and the test or run that covers it. "Bench" names a run of the
 top-level testbench (``+test=NAME``).
 
@@ -375,3 +377,98 @@ top-level testbench (``+test=NAME``).
        ECO adds, net of the cells it removes and resizes, to the 52% (51.76%) and prints the routed figure beside it
        (52.28%). A case that adds 1,200 flops makes it fail.
      - ``make eco-check-floorplan`` and ``eco-check-floorplan-case`` (R16, R18)
+   * - DR-48
+     - The grade's floorplan placed the pins anew from the grade's netlist,
+       as the part's does, and 14 of the 159 signal pins moved against
+       release 1.2 (``rst_n``, ``tgt_valid``, ``tgt_first``,
+       ``tgt_ready`` by 2.8 to 4.7 um with their order changed, and
+       ``scan_in[0]`` from y = 37.74 to 2.41 um), so the first layout (R21)
+       could not drop in.
+     - serious
+     - The floorplan takes every signal pin from the committed extract of
+       release 1.2's final layout (``pin_def``), checks each pin's layer,
+       shape, place and status, and stops on any difference or any port
+       without a pin. The frozen check keeps ports, pins, pin order and
+       outline against the same extract.
+     - frozen check, 4 of 4 on R22, and the grade's sign-off runs
+   * - DR-49
+     - The grade's sign-off read the patched copy's design description,
+       whose ``clk`` is 1.0 ns, so its bench, activity and power would
+       have run at 1.0 GHz.
+     - moderate
+     - The grade has its own description (``build/g1g1/design.json``, made
+       from the patched copy's) with ``clk`` at 0.909 ns and the grade's
+       constraints. Its limits file is the project's own copy of the locked
+       one with the period changed; ``make grade-check-limits`` holds every
+       other line equal, and fails on a copy that also changes an
+       uncertainty.
+     - sign-off bench at 0.909 ns, 16 of 16 on R22; power in the grade's
+       sign-off runs
+   * - DR-50
+     - The plan counted on repair's small clock-tree changes and on useful
+       skew by hand, but the flow keeps every tree cell as built and has no
+       useful-skew step. The first layout's tree had 59.8 ps of skew at SS
+       (R18: 47.5), set by a macro clock 31.5 ps late at FF after the ECO
+       stage, which corrects only leads over 9 ps.
+     - moderate
+     - The plan says so: a clock-bound path that stays needs a step
+       written for it, and a late macro clock is covered by the skew target
+       and by hold repair at its inputs. R22's tree reads 41.9 ps of skew at
+       SS and macro leads of 1.6 to 7.4 ps at FF.
+     - clock report (own check) on every grade layout
+   * - DR-51
+     - The plan's port margins were release 1.2's; a new layout re-rolls
+       them, and an input path launches at the reference register's late
+       clock with no credit for the shared tree (about 25 ps of OCV).
+     - minor
+     - The plan says so, and each grade layout's port slacks are read
+       again. R22: target port +123.9 ps in, +152.5 ps out; phase port
+       +84.9 ps in, +132.2 ps out.
+     - ``make grade-probe`` on R22; sign-off slack in the grade's runs
+   * - DR-52
+     - The plan called the failing paths mostly LVT and SLVT the one lever;
+       the design is 84% RVT, the near-failing paths are mostly RVT, and a
+       tree-stage repair kept to LVT and RVT also closed 909 ps in memory
+       (+23.2 ps, about 15,400 RVT cells turned LVT).
+     - minor
+     - The plan gives both levers and why the grade keeps SLVT (the
+       cells' leakage is 0.075 of 2.65 mW). The LVT-only repair was not
+       run as a layout.
+     - SLVT share (own check) on every grade layout; R22 4.0%
+   * - DR-53
+     - The plan's fall-back of SLVT scan flops cannot come from repair,
+       which the flow keeps off scan flops.
+     - minor
+     - The plan says it needs a swap of its own, then the scan flush and
+       the equivalence check. Not needed: R22 meets 909 ps without it.
+     - scan flush (own check) after any flop swap
+   * - DR-54
+     - The plan's leakage estimate (4 to 6 mW) took leakage for the cells'.
+       R18's 2.65 mW is 2.58 mW in the macros and 0.075 mW in the cells.
+     - minor
+     - The plan's Costs section gives the split and about 2.7 mW.
+     - sign-off power on the grade's runs
+   * - DR-55
+     - The plan's macro margin (234 ps) was release 1.2's. The grade's first
+       layout read -46.6 ps to ``u_bank_wka.u_sram1`` at its first global
+       route, 72 ps under the tree stage's estimate, before repair closed it.
+     - minor
+     - The plan says so; paths to and from the macros are read on each
+       layout (R22: +266.9 ps to, +498.8 ps from).
+     - ``make grade-probe``; sign-off slack
+   * - DR-56
+     - The grade's placed design is at 51.8% against the 52% that the own
+       utilization check allows, about 0.8% of cell area of room for a
+       fall-back that adds cells before placement.
+     - minor
+     - The plan says so. No fall-back was needed.
+     - ``make grade-check-floorplan`` (own check), and its bad input
+       ``grade-check-floorplan-case``
+   * - DR-57
+     - The probe used the layout tool's own failing-path report from
+       ``scripts/``, the plan named a synthesis option, and it cited runs
+       that had no record yet.
+     - minor
+     - The probe's programs are in ``tools/``, the plan names neither tool's
+       commands, and runs R19 to R24 are recorded in ``runs/``.
+     - ``runs/README.rst``

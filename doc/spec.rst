@@ -573,8 +573,7 @@ Release 1.2 at 909 ps
 
 Run R20 timed release 1.2's final database (R18's build) with the grade's
 functional constraints, as sign-off reads them, on its own SS parasitics
-(``make grade-probe PROBE_DIR=...``; ``scripts/grade_probe.tcl`` and
-``scripts/grade_probe.py``). Setup misses by 69.9 ps at worst, with a total
+(``make grade-probe PROBE_DIR=...``; the probe's programs are in ``tools/``). Setup misses by 69.9 ps at worst, with a total
 of -13.77 ns over 766 endpoints of 132 registers. All are register to
 register. Nothing to or from a macro or a port misses:
 
@@ -589,8 +588,8 @@ phase port inputs     +31.6     u_phase.phs_data[63] (from phs_ready)
 phase port outputs    +151.6    phs_first
 ====================  ========  ===========================================
 
-A register's class comes from where the time of its worst path goes
-(``report_failing_paths``): wire where buffers and wire take over a quarter
+A register's class comes from where the time of its worst path goes, as
+the layout tool splits it: wire where buffers and wire take over a quarter
 of the data path, clock where the capture clock comes 15 ps or more before
 the launch clock, else logic. By unit (worst path's launch, logic and wire
 in ps; gates on it; distance in um):
@@ -622,7 +621,11 @@ no macro or port path.
   whose clock-to-output takes 74 to 131 ps. The worst path of
   ``u_xform.g_shared[2]`` runs from ``a_wre[8]`` through 18 gates of the
   complex multiply to ``b_rr_hi[18]``. Of the 4,817 cells on the worst paths
-  of the 766 endpoints, 3,447 are LVT and 1,370 RVT; none is SLVT.
+  of the 766 endpoints, 3,447 are LVT and 1,370 RVT; none is SLVT. The
+  design as a whole is 84% RVT, and the paths with 0 to 100 ps of slack at
+  909 ps, which a new layout can push either way, are mostly RVT (5,538
+  RVT and 1,044 LVT cells on the worst paths of those with +50 to +100 ps;
+  design review DR-52).
 - Clock. 35 of the logic-bound registers lose 15 to 33 ps more because their
   capture clock comes before their launch clock. On top of the tree's skew,
   the 5% OCV derate takes about a tenth of the part of the 250 to 290 ps
@@ -650,15 +653,27 @@ How each class closes
   4,817 cells on the worst paths would be 3.3% of the 146,000 cells; with the
   clock tree's 0.8%, the SLVT share should come to 2 to 6%, against the 28%
   allowed, and the clock tree keeps its SLVT buffers (about 1,100 cells).
-  The scan flops stay as the scan swap makes them (repair does not change
-  flops), so the launch times above stay.
+  LVT alone is a second lever: the same tree-stage repair on release 1.2's
+  database at 909 ps, kept to LVT and RVT, also reached +23.2 ps with about
+  15,400 RVT cells turned LVT (an experiment in memory, not a layout;
+  DR-52). The grade keeps SLVT, since the cells' leakage is a small part of
+  the block's (see Costs).
+  The scan flops stay as the scan swap makes them: the flow keeps scan flops
+  out of repair, so their launch times above stay, and an SLVT scan flop
+  would need a swap of its own followed by the scan flush and the
+  equivalence check (DR-53).
 - Sizing: the same repair sizes cells within each flavor, as in the part.
 - Clock tree: built as the part's (SLVT buffers, clock wires estimated on
   M5, the macros hung on the register tree after it), with the same targets;
   R18 read 248 to 296 ps of insertion at SS and 47.5 ps of skew. The clock
-  class is logic-bound too, and closes with the Vt change; the repair's
-  small clock-tree changes cover near misses. No useful skew by hand unless
-  a path stays.
+  class is logic-bound too, and closes with the Vt change. The flow keeps
+  every tree cell as built, so repair does not change the tree, and the
+  flow has no useful-skew step: a clock-bound path that stays would need
+  one written (DR-50). The ECO stage corrects a macro's clock lead only
+  where it exceeds 9 ps; a late macro clock is covered by the skew target
+  and by hold repair at its inputs. The grade's first layout (R21) had one
+  such macro 31.5 ps late at FF and 59.8 ps of skew at SS; the second
+  (R22) reads leads of 1.6 to 7.4 ps at FF and 41.9 ps of skew at SS.
 - Wire: the new layout places the whole patched netlist, timing-driven, so
   the solve timer's cells lie beside the sequencer's; the wire class should
   go with it. If a path stays, the timer's registers get a region next to
@@ -674,8 +689,16 @@ How each class closes
   registers) and 152 ps (outputs). The grade keeps the same pins, the port
   buffers beside them and the same tree, so these paths keep their share;
   repair sizes the ``phs_ready`` tree if it comes under the margin.
-- Macro reads: unchanged at four cycles by the RTL, with 234 ps or more to
-  spare.
+  A new layout re-rolls these margins (the ``tgt_ready`` output, which
+  starts at the core reset's synchronizer and runs through its buffers,
+  read +221.5 ps at 1 GHz on release 1.0's layout and +137.3 ps on 1.2's),
+  and an input path launches at the reference register's late clock with
+  no credit for the tree it shares, about 25 ps of OCV (DR-51). Each grade
+  layout's port slacks are read again (R21, R22, and the sign-off runs).
+- Macro reads: unchanged at four cycles by the RTL. The paths to the macros
+  have 234 ps to spare on 1.2's layout, but a new layout moves them: the
+  grade's first layout read -46.6 ps to ``u_bank_wka.u_sram1`` at the first
+  global route, which repair on global routes closed (DR-55).
 
 Costs
 ~~~~~
@@ -684,21 +707,31 @@ Costs
   short paths need more padding. Release 1.2 held its hold cells to 0.99% of
   the cell area (own check, R18); the grade should stay under 2%, against
   10%.
-- Power at the workload. R18 read 191.6 mW at TT with leakage 2.65 mW
-  (1.4%), 116.5 mW of it in the macros. Switching and internal power scale
-  with the clock, to about 210 mW at 1.1 GHz; SLVT cells leak several times
-  more than LVT, so leakage grows to perhaps 4 to 6 mW, still about 2% of
-  the total. IR drop grows with the current, about 10%, from 0.42% of 3%.
+- Power at the workload. R18 read 191.6 mW at TT, 116.5 mW of it in the
+  macros, with leakage 2.65 mW, of which 2.58 mW is the macros' and 0.075
+  mW the standard cells'. Switching and internal power scale with the
+  clock, to about 205 to 210 mW at 1.1 GHz. An SLVT cell leaks about ten
+  times an LVT one at TT, so a few thousand more SLVT cells add some
+  0.02 to 0.03 mW; leakage stays about 2.7 mW (DR-54). IR drop grows with
+  the current, about 10%, from 0.42% of 3%. Sign-off's power run takes its
+  activity from the bench at the grade's clock (the grade's design
+  description gives ``clk`` 0.909 ns; DR-49).
 - Area. The flavors share footprints, so Vt changes cost no area; sizing
   and hold padding add about 1 to 3% of cell area at the same outline. The
-  own utilization check holds the placed design to 52%.
+  own utilization check holds the placed design to 52%; the grade's placed
+  design reads 51.8%, which leaves about 0.8% of the cell area for any
+  fall-back that adds cells before placement (DR-56).
+- Pins. The floorplan takes every signal pin from the committed extract of
+  release 1.2's final layout (``pin_def`` in ``flow/grade_1g1.tcl``), and
+  stops if one comes out otherwise; placing them anew from the grade's
+  netlist moved 14 of them in the first layout (DR-48).
 
 If the grade is not reached
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A class that stays after the Vt change gets, one at a time and each on a
-cause read in its paths: synthesis with more effort (``synthesize -effort
-high``, about 3% of the period); SLVT scan flops for the launching registers
+cause read in its paths: synthesis at a higher effort (about 3% of the
+period, by the synthesis tool's own estimate); SLVT scan flops for the launching registers
 of the logic class (74 to 131 ps of launch); and useful skew for the clock
 class. A class that three such attempts leave failing stays open in
 ``signoff/pending`` with the shortest period reached and what limits it.

@@ -89,6 +89,9 @@ set west_ring_pins {ring_* rst_ring_n}
 set west_scan_pins {scan_*}
 set north_pin_span_um 60.0
 set south_pin_span_um 60.0
+# A DEF whose signal pins the layout takes as they stand, or empty for pins
+# placed by the rules above
+set pin_def ""
 
 # Routing layers
 set min_routing_layer M2

@@ -138,6 +138,69 @@ proc port_names {patterns} {
     return [lsort -dictionary $names]
 }
 set die_middle [expr {$die_width / 2}]
+
+# Pins as an earlier release's DEF holds them (pin_def): each signal pin gets
+# the same layer, shape, place and status, so that a new layout of the design
+# drops in where that release stood. Every port must have exactly one such
+# pin, and every pin a port; a shape that comes out otherwise stops the stage.
+proc place_pins_from_def {file} {
+    set source [open $file]
+    set text [read $source]
+    close $source
+    if {![regexp {\nPINS \d+ ;\n(.*)\nEND PINS} $text -> section]} {
+        error "floorplan: no PINS section in $file"
+    }
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+        error "floorplan: no UNITS in $file"
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pattern {- (\S+) \+ NET \S+(?: \+ DIRECTION \S+)? \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set wanted {}
+    foreach {all name layer x0 y0 x1 y1 status x y} [regexp -all -inline -- $pattern $section] {
+        set name [string map {\\ ""} $name]
+        if {[dict exists $wanted $name]} {
+            error "floorplan: pin $name twice in $file"
+        }
+        set scale [expr {double($dbu) / $units}]
+        dict set wanted $name [list $layer \
+            [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] $status]
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -pin_size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+    }
+    set signal_pins [regexp -all -- {\+ USE SIGNAL} $section]
+    if {[dict size $wanted] != $signal_pins} {
+        error "floorplan: read [dict size $wanted] of the $signal_pins signal pins in $file"
+    }
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {![dict exists $wanted $name]} {
+            error "floorplan: port $name has no pin in $file"
+        }
+        set bterm [$block findBTerm $name]
+        set bpins [$bterm getBPins]
+        if {[llength $bpins] != 1} {
+            error "floorplan: port $name has [llength $bpins] pins"
+        }
+        set bpin [lindex $bpins 0]
+        lassign [dict get $wanted $name] layer x0 y0 x1 y1 status
+        # The database holds a DEF pin's FIXED as FIRM
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+        set boxes [$bpin getBoxes]
+        set box [lindex $boxes 0]
+        set got [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[llength $boxes] != 1 || $got ne [list $layer $x0 $y0 $x1 $y1]} {
+            error "floorplan: pin $name came out as $got, not [list $layer $x0 $y0 $x1 $y1]"
+        }
+        dict unset wanted $name
+    }
+    if {[dict size $wanted]} {
+        error "floorplan: pins without a port: [dict keys $wanted]"
+    }
+    puts "floorplan: $signal_pins pins placed as $file holds them"
+}
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $die_middle $die_height] -force_to_die_boundary
 
 # Chain k of the scan stitch lies in band k from the south, so the ports of
@@ -169,6 +232,10 @@ foreach port [get_ports *] {
         error "floorplan: port [get_full_name $port] has no side"
     }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_def eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    place_pins_from_def $pin_def
+}
 
 save_checkpoint floorplan

@@ -7,7 +7,13 @@
 set sdc_name langen_ffs_1g1
 
 # Setup repair may give logic cells the SLVT flavor of the clock tree. At
-# 909 ps the paths that miss are logic-bound (15 to 25 gates, 600 to 790 ps
-# of cells, under 50 ps of wire) and already mostly LVT; SLVT is the one
-# faster flavor, and the specification allows 28% of the cells in it.
+# 909 ps the paths that miss on release 1.2's layout are logic-bound (15 to
+# 25 gates, 600 to 790 ps of cells, under 50 ps of wire), in LVT and RVT;
+# SLVT takes 0.80 to 0.85 of LVT's delay, and the specification allows 28%
+# of the cells in it. Design and hold repair keep to LVT and RVT.
 set setup_vts [list {*}$vt_flavors $clock_vt]
+
+# Drop-in: the signal pins as release 1.2's final layout holds them, from the
+# committed extract of its die and pins (make grade-die-pins). The supply
+# pins come from the same grid settings.
+set pin_def signoff/langen_ffs_1g2_die_pins.def

@@ -20,6 +20,8 @@ steps+=("sign-off function checks" "$flow_name" "${placed_names[@]}")
 eco_names=("ECO: patches applied to a copy" "ECO: model tests" "ECO: unit benches"
            "ECO: sign-off function checks")
 steps+=("${eco_names[@]}")
+grade_names=("grade 1g1: synthesis" "grade 1g1: constraints and limits against the part's")
+steps+=("${grade_names[@]}")
 
 # The placed design, as the Makefile names it. The steps that read it get it
 # with make -o, so that none of them walks the flow's stamps while another
@@ -81,16 +83,27 @@ function_checks() {
     step "sign-off function checks" "${side_cores[@]}" make signoff-function
 }
 
+# The 1.1 GHz grade of the patched copy: its synthesis, then its
+# constraints against the part's on that netlist in both modes, and its
+# limits against the part's
+grade_checks() {
+    if ! step "${grade_names[0]}" "${side_cores[@]}" make -o "$eco_src" grade-synth; then
+        step "${grade_names[1]}" refuse "the grade's synthesis failed"
+        return 1
+    fi
+    step "${grade_names[1]}" "${side_cores[@]}" make grade-check-limits grade-check-sdc
+}
+
 # The solve-time ECO: the patches applied to a copy, then the copy's model
 # tests, unit benches and function checks (design, bench, coverage,
-# mutants), the benches beside the function checks. The steps after the
-# copy get it with make -o, so that none of them makes it again while
-# another reads it.
+# mutants), the benches beside the function checks, and the grade's checks
+# beside them. The steps after the copy get it with make -o, so that none of
+# them makes it again while another reads it.
 eco_src=build/eco/src/design.json
 eco_checks() {
     if ! step "${eco_names[0]}" make eco-src; then
         local name
-        for name in "${eco_names[@]:1}"; do
+        for name in "${eco_names[@]:1}" "${grade_names[@]}"; do
             step "$name" refuse "the patches did not apply"
         done
         return 1
@@ -100,6 +113,7 @@ eco_checks() {
         step "${eco_names[2]}" "${side_cores[@]}" make -o "$eco_src" eco-units
     } &
     step "${eco_names[3]}" "${side_cores[@]}" make -o "$eco_src" eco-signoff-function &
+    grade_checks &
     wait
 }
 
