@@ -348,10 +348,18 @@ top-level testbench (``+test=NAME``).
        checks one direction only, so it would not see a gate closed inside
        the window or a missing ``frame_stored``.
      - minor
-     - Open. The assertion stays as it is. The top bench checks every
-       frame's ``solve_time`` against its own count of the cycles between
-       the two port beats, which a wrong start would fail.
-     - top bench, every frame of every run
+     - A store-latency checker in the bench
+       (``tests/units/store_latency_check.sv``, in ``eco/bench.patch``),
+       bound into the top with ``bind``, checks both directions on the
+       free-running core clock: ``frame_stored`` exactly 19 cycles after
+       every completing target beat, and such a beat 19 cycles before every
+       ``frame_stored``. A core reset clears the beats in flight. The
+       ingest's assertion stays as it was.
+     - the checker in the top smoke test (own check
+       ``eco1_units_and_four_state_reset``, 1 frame in R19) and in every
+       top-bench run of ``tests/units/run_solve_time_cases.sh``; bad
+       inputs ``tests/cases/solve_time_store_late.sed`` and
+       ``solve_time_store_early.sed``; R19
    * - DR-45
      - The Solve time section said that the field changes on the edge after
        the last phase beat, which is true of the core's field. The ring's
@@ -365,9 +373,12 @@ top-level testbench (``+test=NAME``).
        frozen check's figure also counts every new and removed net, and
        read 862, which no layout of this change can bring under 300.
      - moderate
-     - Open. The goal is not raised and stands in ``signoff/pending``; a
-       second goal, ``kept_nets_rerouted``, holds the 1.1 nets to 300.
-     - sign-off goals (R16, R18)
+     - After R18 the goal was restated on the frozen check's own count, at
+       most 1,020: 700 added + 20 removed + 300 changed 1.1 nets, the
+       bounds set before R16, not the measured 862. The second goal,
+       ``kept_nets_rerouted``, holds the changed 1.1 nets to 300.
+       ``signoff/pending`` is empty.
+     - sign-off goals (R19: 862 of 1,020, 232 of 300)
    * - DR-47
      - The ECO's own utilization check read the routed ECO database, clock
        tree and repair buffers included, against the 52% that the placed

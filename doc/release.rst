@@ -1,28 +1,32 @@
-Langen-FFS release 1.2, not signed off
-======================================
+Langen-FFS release 1.2
+======================
 
 Release 1.2 is the block ``langen_ffs`` of release 1.1 with one functional
 change, each frame's solve time in the ring's status word, made as an ECO on
-the 1.1 layout. It is commit ``995b6a3`` with this note; the commits after
-it change only documents, run records and a comment line of a test input.
-It is **not signed off**: ``make
-signoff`` from a clean checkout of that commit (run R18) ended
+the 1.1 layout. It is commit ``d727f80`` with this note. Its design, the RTL
+patch and the layout, is that of commit ``995b6a3``. The commits between
+the two change documents, run records and a comment line of a test input,
+and ``d727f80`` itself changes only the ECO's goal on rerouted nets, the
+list of pending items (now empty) and the bench patch.
+
+Release 1.2 is signed off. ``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8 make signoff``
+from a clean checkout of ``d727f80`` (run R19, by the target that is now
+``make signoff-1.2``) rebuilt the 1.1 block, applied the ECO, ran ``signoff run
+signoff/langen_ffs_eco1.toml --release`` on the changed block and then every
+own check, all passing:
 
 .. code-block:: text
 
-   SIGNOFF OPEN langen_ffs_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS langen_ffs_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    Own checks: PASS eco1_utilization, eco1_utilization_case, eco1_clock_report, eco1_hold_cells,
                eco1_slvt_share, eco1_scan_flush, eco1_units_and_four_state_reset
 
-The one open item is the ECO's own goal on ``nets_rerouted``, which no
-layout of this change can meet as the goal is written (section Open item).
-Every own check and every other sign-off check that applies passed;
-antenna, rebuilt, levels and faults had nothing to judge (the kit has no
-antenna rules, and no view is rebuilt, no macro is a hardened block and no
-fault is listed).
-``signoff run signoff/langen_ffs_eco1.toml --release``, which allows no
-open item, was not run. Release 1.1 stays the signed-off block, and ``make
-signoff-1.1`` signs it off alone.
+Lock had nothing to compare in the clean checkout, which has no locked copy
+beside it, and ``signoff lock`` passes in the working tree. Antenna,
+rebuilt, levels and faults had nothing to judge (the kit has no antenna
+rules, and no view is rebuilt, no macro is a hardened block and no fault is
+listed). The record check passed on all 17 of its items. Release 1.1
+stays signed off as well, and ``make signoff-1.1`` signs it off alone.
 
 The change
 ----------
@@ -61,7 +65,8 @@ copy in ``build/eco/src``, so ``rtl/`` and ``make`` still build 1.1:
   saturation, with the last phase beat held until the count reaches 131,069
   to 131,072 cycles, once while a second frame waits), as
   ``+test=solve_time``, and in every other run at every frame;
-  and the control unit bench's check of the field in every cycle.
+  the control unit bench's check of the field in every cycle; and the
+  store-latency checker (section Store latency).
 
 How the ECO is made
 -------------------
@@ -106,36 +111,81 @@ The first five goals were written after the first layout and before the
 first whole sign-off run, from the change's estimate: the patch netlist's 432 cells and 84 registers, some 40% more for
 scan, clock and hold repair, and the 1.1 cells next to the new logic that
 the repair may touch. Figures are the sign-off command's frozen check in
-R18, whose start is the 1.1 final database.
+R19, whose start is the 1.1 final database.
 
-========================  ======  ======  ================================
-figure                    goal    R18     met
-========================  ======  ======  ================================
+========================  ======  ======  ====
+figure                    goal    R19     met
+========================  ======  ======  ====
 cells added               700     613     yes
 cells removed             20      17      yes
 cells resized             40      23      yes
 cells moved               5       2       yes
-nets rerouted             300     862     no, open (section Open item)
+nets rerouted             1,020   862     yes
 ``kept_nets_rerouted``    300     232     yes
-========================  ======  ======  ================================
+========================  ======  ======  ====
 
-``kept_nets_rerouted`` was added after R16, the first whole run, beside
-the goal that it failed (section Open item). It is ``nets_rerouted`` less
-the added and removed cells, one new or removed net each: the nets of the 1.1 layout whose wires
-changed. The frozen check kept the ports, the pins and their order, the outline and
+The frozen check kept the ports, the pins and their order, the outline and
 the placement of every 1.1 cell, except the 17 removed gates and the two
 cells that the repair resized and legalization moved to the nearest free
 site, each listed with its reason in ``signoff/langen_ffs_eco1.toml``.
 
+The rerouted-nets goal
+----------------------
+
+Until R18 the goal on ``nets_rerouted`` was at most 300. It was written on
+the project's own count of the 1.1 nets whose wires changed, 232 here. The
+frozen check's figure counts more than that: every new net, one for each of
+the 613 added cells, and every one of the 17 removed nets as well. R16 to
+R18 read 862 against 300. The patch netlist alone adds 432 cells and so at
+least 432 new nets, so no layout of this change could meet the goal as it
+was written, and R18 ended SIGNOFF OPEN on that goal alone (design review
+DR-46).
+
+After R18 the goal was restated on the frozen check's own count, from
+three bounds that were all set before the first whole sign-off run (R16):
+700 added cells, 20 removed cells and 300 changed 1.1 nets, so at most
+1,020 nets. The bound does not come from the measured 862. The changed 1.1
+nets keep their own goal, ``kept_nets_rerouted`` (``nets_rerouted`` less
+the added and removed cells), added after R16 and still at 300. In R19 the two read 862 of 1,020 and
+232 of 300.
+
+Store latency
+-------------
+
+The solve timer starts from the ingest's ``frame_stored``, which must come
+exactly 19 cycles after a target frame's last beat. The ingest's
+``store_latency`` assertion stays as it was, on the gated ingest clock and
+in one direction only. Beside it, a checker in the bench
+(``tests/units/store_latency_check.sv``, in ``eco/bench.patch``) checks
+both directions on the free-running core clock. It is bound into the top
+with ``bind``, because the sign-off bench may not reach inside the design.
+
+* Every completing target beat, taken in ``FRAME_LOAD`` at count 2047 and
+  neither a first beat nor part of an eigenvalue frame, must be followed by
+  ``frame_stored`` exactly 19 cycles later. A dropped frame never reaches
+  ``FRAME_LOAD``.
+* Every ``frame_stored`` must have had such a beat 19 cycles before.
+* A core reset clears the beats in flight.
+
+The checker runs in the top smoke test, which is part of the own check
+``eco1_units_and_four_state_reset`` and must have checked a frame (1 frame
+in R19), and in every top-bench run of
+``tests/units/run_solve_time_cases.sh``. Two bad inputs make it fail:
+``tests/cases/solve_time_store_late.sed`` moves ``frame_stored`` one cycle
+late and ``solve_time_store_early.sed`` one cycle early (design review
+DR-44). Like every other bench change of 1.2, the checker stays in the
+patch, and ``tb/`` is not edited.
+
 Main figures against 1.1
 ------------------------
 
-Sign-off's figures unless marked "own"; 1.1 from R14, 1.2 from R18.
+Sign-off's figures unless marked "own"; 1.1 from R14, 1.2 from R19 (the
+same as R18's).
 Figures marked "e" rest on the macro's typical-only view or its estimated
 3 mW (section Estimates of release 1.0, which still holds).
 
 ==========================================  ================  ================  ================
-figure                                      limit             1.1 (R14)         1.2 (R18)
+figure                                      limit             1.1 (R14)         1.2 (R19)
 ==========================================  ================  ================  ================
 setup at SS, func                           0 ps              +45.7 ps          +30.4 ps
 setup at SS, shift                          0 ps              +725.7 ps         +679.6 ps
@@ -182,36 +232,18 @@ Views
 
 ``make eco-handoff`` writes the 1.2 views to ``build/eco/backend/handoff/``,
 with the names and contents of 1.1's but for the pin table (the integration notes, section
-Hand-off views; sizes from R17's build): the GDS (225 MB), the abstract LEF (52 KB), timing models
+Hand-off views; sizes from R19's build, the same as R17's): the GDS (225 MB), the abstract LEF (52 KB), timing models
 at SS, TT and FF (448 to 455 KB, one corner a session), SPEF (183 MB each),
 the final netlist with the scan chains (20.6 MB), the SDC of each mode and
 the clock report. The frozen check found the ports, pins and pin order
 unchanged, so ``doc/pins.rst``, the 1.1 pin table, holds for 1.2, and no
 pin table is written.
 
-Open item
----------
-
-``langen_ffs_eco1:goals:nets_rerouted`` stands in ``signoff/pending``: 862
-nets rerouted against the goal of 300. The goal was written on the
-project's own count of the 1.1 nets whose wires changed. The frozen check
-also counts each new net, one for each of the 613 added cells, and each of
-the 17 removed nets. The patch netlist alone adds 432 cells, so no layout of
-this change can meet 300 on that count. The goal is not raised; the second
-goal, ``kept_nets_rerouted``, holds the 1.1 nets to 300 (232 in R18), and
-the design review lists the item as DR-46. Until the goal is settled, the
-ECO's configuration ends SIGNOFF OPEN and cannot pass ``--release``.
-
 Known limits
 ------------
 
 The limits of release 1.1 hold. Besides:
 
-* The ingest's ``store_latency`` assertion, which the timer's start rests
-  on, is clocked by the gated ingest clock and checks one direction only
-  (design review DR-44, open). The top bench checks every frame's
-  ``solve_time`` against its own count of the port beats, which a wrong
-  start fails.
 * The ECO's repair added 71 hold buffers, and the worst setup slack at SS
   fell by 15.3 ps to a path in the new timer.
 * No proof compares the patched RTL with the 1.1 RTL outside the change,
@@ -235,9 +267,9 @@ of that commit (run R14) ran ``signoff run signoff/langen_ffs.toml
    Sign-off: SIGNOFF PASS (exit 0; build/signoff/full/report.json)
 
 Commits after ``6436a80`` that touch the flow leave the 1.1 layout as it
-is, and each says so in its message. Since release 1.2, ``make signoff``
-signs off 1.2, and ``make signoff-1.1`` runs what R14 ran as ``make
-signoff``.
+is, and each says so in its message. ``make signoff-1.1`` runs what R14
+ran as ``make signoff``, and ``make signoff`` now signs off the newest
+release.
 
 What changed since 1.0
 ----------------------

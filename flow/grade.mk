@@ -166,3 +166,9 @@ grade-check-limits:
 	    $(PART_CLK_NS) $(GRADE_CLK_NS) > $(GRADE_BUILD)/limits_case.txt 2>&1; then echo "  the comparison passed"; exit 1; fi
 	@grep "^FAIL limits: .*uncertainty_ns" $(GRADE_BUILD)/limits_case.txt || \
 	    { echo "  it failed, but not on the uncertainty"; cat $(GRADE_BUILD)/limits_case.txt; exit 1; }
+
+# The grade's routed picture, reduced for runs/ (ImageMagick's convert)
+.PHONY: grade-image
+grade-image:
+	@test -f $(GRADE_BUILD)/backend/reports/$(TOP)_routed.png || { echo "grade-image: no routed picture (make grade-handoff)"; exit 1; }
+	convert $(GRADE_BUILD)/backend/reports/$(TOP)_routed.png -resize 900x -colors 48 PNG8:runs/$(TOP)_1g1_routed.png

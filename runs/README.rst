@@ -31,6 +31,13 @@ R17    0f85885     ECO sign-off,     +30.4 s   0         +9.0 s   0         0   
                    fail (record)
 R18    995b6a3     ECO sign-off,     +30.4 s   0         +9.0 s   0         0        145,832  24,652
                    open
+R19    d727f80     ECO release       +30.4 s   0         +9.0 s   0         0        145,832  24,652
+                   sign-off, pass
+R20    9952d98     grade probe and   -69.9 p   -13.77 p                              133,212
+                   synthesis
+R21    9952d98     grade layout,     +37.5 x   0         +11.4 x                     145,597  24,619
+                   pins moved
+R22    9fd695c     grade layout      +25.4 x   0         +4.8 x                      144,640  24,646
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
@@ -47,8 +54,17 @@ alone, because the second goal's figure had not been recorded, and
 ``signoff run --record --only frozen,goals`` on its build wrote it. R18 is
 ``make signoff`` from a clean checkout again, release 1.2's sign-off run,
 ended SIGNOFF OPEN on the goal alone, with every other check and every
-own check passing.
-Sign-off's own figures are in the records.
+own check passing. R19 signed off release 1.2 with the release bars, after
+the goal was restated on the frozen check's own count. Its figures equal
+R18's. Sign-off's own figures are in the records.
+
+R20 to R22 belong to release 1.3, the 1.1 GHz grade, and are timed with
+``clk`` at 909 ps. ``p`` marks the grade probe's timing of release 1.2's
+final database (R18's build) at 909 ps. R20's cell count is the grade's
+synthesis, whose area is given only with the macros (48,369.5 um2). R21 met
+909 ps, but 14 pins had moved against 1.2. R22 took its pins from 1.2 and
+met 909 ps too. The records give no overflow
+or DRC count for the grade's layouts.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_timing_fixes.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``,
@@ -56,11 +72,15 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r09_release_signoff.rst``, ``r10_release_run.rst``, ``r11_rtl_proof.rst``,
 ``r12_release_1_1_record_miss.rst``, ``r13_record.rst``,
 ``r14_release_signoff.rst``, ``r15_eco_layout.rst``, ``r16_eco_record.rst``,
-``r17_eco_signoff.rst`` and ``r18_eco_signoff.rst``. ``langen_ffs_floorplan.png`` is the 1.1
+``r17_eco_signoff.rst``, ``r18_eco_signoff.rst``,
+``r19_eco_release_signoff.rst``, ``r20_grade_probe.rst``,
+``r21_grade_layout.rst`` and ``r22_grade_layout.rst``.
+``langen_ffs_floorplan.png`` is the 1.1
 layout's floorplan (``make floorplan-image``), ``langen_ffs_eco1.png`` the
 ECO's added cells on it (``make eco-image``, R17's build).
 
 ``signoff.csv`` holds the main figures of R13 for ``langen_ffs`` and of
 R16 for ``langen_ffs_eco1`` (``kept_nets_rerouted`` from R17's build),
-written by ``signoff run --record``. Sign-off's record check judges later runs against it. Before
+written by ``signoff run --record``. Sign-off's record check judges later
+runs against it, and R19 matched all 17 items without writing to it. Before
 R13 it held R08's figures, which R09 matched in all 16 figures.
