@@ -13,6 +13,20 @@ langen_ffs,setup_slack_ns,0.04568
 langen_ffs,synth_cells,132789
 langen_ffs,timed_endpoints,147382
 langen_ffs,wire_length_um,1.0719e+06
+langen_ffs_1g1,bench_solve_cycles,84655
+langen_ffs_1g1,cell_area_um2,24646
+langen_ffs_1g1,core_area_um2,101506
+langen_ffs_1g1,die_area_um2,103231
+langen_ffs_1g1,excepted_endpoints,355
+langen_ffs_1g1,exceptions,17
+langen_ffs_1g1,hold_slack_ns,0.007747
+langen_ffs_1g1,max_delays_ns,0.909
+langen_ffs_1g1,period_ns,0.909
+langen_ffs_1g1,power_mw,204.16
+langen_ffs_1g1,setup_slack_ns,0.031623
+langen_ffs_1g1,synth_cells,133192
+langen_ffs_1g1,timed_endpoints,147720
+langen_ffs_1g1,wire_length_um,1.09502e+06
 langen_ffs_eco1,bench_solve_cycles,84662
 langen_ffs_eco1,cell_area_um2,24652.4
 langen_ffs_eco1,core_area_um2,101506
