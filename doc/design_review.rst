@@ -481,5 +481,5 @@ top-level testbench (``+test=NAME``).
        that had no record yet.
      - minor
      - The probe's programs are in ``tools/``, the plan names neither tool's
-       commands, and runs R19 to R24 are recorded in ``runs/``.
+       commands, and runs R19 to R25 are recorded in ``runs/``.
      - ``runs/README.rst``

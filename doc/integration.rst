@@ -8,6 +8,71 @@ signals and grid on M1 to M7, and the chip's M8 and M9 grid and wires run over
 it. This page gives what chip integration needs to place, feed, clock and time
 the block. The port protocols are in the Langen-FFS interface.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's design laid out again for a ``clk`` of up to
+1.1 GHz (909 ps). The function, the ports and the register ring are 1.2's.
+Note that ``solve_time`` counts half the ``clk`` cycles, so at 1.1 GHz one
+count is 1.818 ns rather than 2 ns.
+
+What stays as in 1.2:
+
+* The outline, the ports, the pins and their order. Sign-off's frozen check
+  compares them with an extract of the 1.2 final layout and found no change
+  (runs R23 and R24). The abstract (``langen_ffs.lef``) of the builds that
+  R23 and R24 signed off is byte for byte that of R19's build, and the pin
+  table that they write equals ``doc/pins.rst``.
+* The supply straps and the grid. The block's IR drop is 0.42% (2.94 mV) on
+  VSS and 0.43% (3.0 mV) on VDD (run R23, sign-off's figures, estimates as in
+  section Estimates), within the block's 1% share.
+* The port budgets, which are absolute: 400 ps on the target port, 450 ps on
+  the phase port and 5 ns on the ring, counted from the mean clock arrival
+  at the block's registers. In the functional mode the wires from
+  ``scan_in`` and to ``scan_out`` are bound to 909 ps instead of 1 ns, and
+  in both modes so are the wires from the reset pins.
+
+What changes is every view that the new layout makes. ``make grade-handoff``
+writes them into ``build/g1g1/backend/handoff/``, with the names of the
+table in section Hand-off views and the pin table among them, each made by
+the same script as for 1.1:
+
+* The timing models at SS, TT and FF, from the new layout and the grade's
+  constraints.
+* The SPEF of each corner and the final netlist, since cells and wires are
+  new.
+* The SDC of each mode, with ``clk`` at 909 ps, the one-period bounds at
+  909 ps, and new reference registers for the port delays, which follow the
+  new layout's mean clock arrival.
+* The clock report and the GDS.
+
+The block's power on the sustained workload rises from 191.6 to 204.2 mW at
+TT (runs R19 and R23, an estimate as in section Estimates).
+
+The new clock tree is built as 1.2's, with new arrivals. The report of the
+grade's layout (run R22, the layout that R23 signed off):
+
+============  ======  ==============  ========  =====================
+clock         corner  insertion, ps   mean, ps  macro clock pins, ps
+============  ======  ==============  ========  =====================
+``clk``       SS      223.6 to 265.5  245.7     223.6 to 238.3
+``clk``       FF      148.1 to 175.9  157.3     148.4 to 153.6
+``ring_clk``  SS      65.1 to 67.3    66.3
+``ring_clk``  FF      39.0 to 41.6    40.6
+============  ======  ==============  ========  =====================
+
+The mean insertion of ``clk``, from which the port budgets count, is 20.7 ps
+shorter at SS and 12.5 ps shorter at FF than in 1.2 (266.4 and 169.8 ps). A
+chip balanced to 1.2 clocks the registers at the block's ports that much
+later than 1.3's mean arrival, and by section Clocks the SS difference comes
+out of the 400 ps and 450 ps outside the block. A chip that takes 1.3
+should give those registers about 246 ps of latency at SS and 157 ps at FF.
+Note that the worst hold path at FF in 1.3 is a target port input
+(``tgt_data[6]`` to ``u_ingest.beat[6]``, +7.7 ps in run R23), so a chip
+clock that comes earlier than the mean arrival has 7.7 ps at that port
+before the chip must add hold delay. ``ring_clk``'s mean fell by 1.8 ps at SS
+and 1.0 ps at FF, small against its 5 ns budget.
+
 Release 1.2
 -----------
 
@@ -44,8 +109,8 @@ there. The change is an ECO on the 1.1 layout:
   ``ring_clk``'s mean grew by 1.7 ps at SS and 1.0 ps at FF, small against
   its 5 ns budget.
 
-The rest of these notes gives 1.1's figures, which hold for 1.2 except
-where this section says otherwise.
+The rest of these notes gives 1.1's figures, which hold for 1.2 and 1.3
+except where their sections say otherwise.
 
 Outline and pins
 ----------------

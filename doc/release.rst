@@ -1,3 +1,348 @@
+Langen-FFS release 1.3
+======================
+
+Release 1.3 is the 1.1 GHz speed grade of release 1.2. The design is 1.2's
+(``rtl/`` with the ``eco/`` patches) and is unchanged. Only the layout is
+new, and it meets ``clk`` at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C, with the
+same 5% OCV, 30 ps setup uncertainty and 8 ps hold uncertainty. Every other
+target of the specification keeps its absolute figure. The block keeps
+release 1.2's outline (639.36 x 161.46 um) and pins, so it drops into the
+chip in place of 1.2. The Langen-FFS specification, section 1.1 GHz grade:
+plan, gives the plan and its costs.
+
+Release 1.3 is commit ``8861757`` with this note. Its flow, settings and
+layout are those of commit ``9fd695c``. The commits between the two add run
+records, documents, the grade's picture and its make target, and the
+grade's sign-off figures in ``runs/signoff.csv``.
+
+Release 1.3 is signed off. ``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8 make signoff``
+was run from a clean clone of ``8861757`` with an empty build folder (run
+R24, started at 03:19 UTC). It applied the patches to a copy, built the
+grade's layout in ``build/g1g1`` to GDS and views, ran ``signoff run
+signoff/langen_ffs_1g1.toml --release`` on it, and then ran every own check:
+
+.. code-block:: text
+
+   SIGNOFF PASS langen_ffs_1g1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+   Own checks:
+     PASS 1g1_utilization
+     PASS 1g1_utilization_case
+     PASS 1g1_clock_report
+     PASS 1g1_hold_cells
+     PASS 1g1_slvt_share
+     PASS 1g1_scan_flush
+     PASS 1g1_units_and_four_state_reset
+   Sign-off: SIGNOFF PASS (exit 0; build/signoff/g1g1/report.json)
+
+The record check judged R24 against the 14 figures that R23 wrote to
+``runs/signoff.csv`` from the same layout and passed on all 16 items. Lock
+had nothing to compare in the clean clone, and ``signoff lock`` passes in
+the working tree. Releases 1.1 and 1.2 stay signed off. ``make
+signoff-1.1`` and ``make signoff-1.2`` sign them off alone, each with its
+own scripts and settings, and ``make signoff`` now signs off 1.3.
+
+What the chip sees
+------------------
+
+The function, the ports, the pins and the abstract are release 1.2's. The
+core clock may run at up to 1.1 GHz. A solve takes about as many cycles as
+in 1.2 (84,655 on the sustained workload in R23, against 84,662), so it
+takes 77.0 us at 1.1 GHz against 84.7 us at 1.0 GHz. Note that ``solve_time``
+counts half the ``clk`` cycles, so one count is 1.818 ns at 1.1 GHz.
+The Liberty models, SPEF, netlist, SDCs and power change (section Views,
+and the Langen-FFS integration notes, section Release 1.3).
+
+How the grade is made
+---------------------
+
+R20 timed release 1.2's final database with ``clk`` at 909 ps. Setup missed
+on 766 endpoints, by 69.9 ps at worst, and the failing paths were mostly
+logic-bound, with 15 to 25 gates, 600 to 790 ps of cells and little wire. No
+path to or from a macro or a port missed. The grade was therefore made in
+the implementation, and only the following changed:
+
+* Constraints. The part's constraints (``constraints/langen_ffs.func.sdc``
+  and ``.shift.sdc``) take the core clock's period as their one parameter.
+  The grade's files set it to 909 ps and source the part's, so the two
+  cannot drift apart. The same parameter sets the one-period bounds on the
+  scan, reset and crossing wires, which become 909 ps. ``make
+  grade-check-sdc`` resolves both pairs on the grade's netlist and holds
+  them equal except for the period and those bounds.
+* Synthesis at 909 ps (``make grade-synth``).
+* SLVT in setup repair. Setup repair after the clock tree, on global routes
+  and in the ECO stage may give logic cells the SLVT flavor, because the
+  failing paths were made of cells, not wire. Design and hold repair keep
+  to LVT and RVT (``flow/grade_1g1.tcl``).
+* Pins. The floorplan takes every signal pin from a committed extract of
+  release 1.2's final layout (``signoff/langen_ffs_1g2_die_pins.def``, with
+  1.2's die, rows, macros and pins, made by ``scripts/die_pins.py``) and
+  stops if one comes out otherwise. The grade's first layout (R21) had
+  placed the pins anew, as the part's floorplan does, and moved 14 of them
+  (design review DR-48). ``make grade-die-pins`` checks the extract against
+  1.2's final DEF.
+* Design description. The grade has its own (``build/g1g1/design.json``,
+  made from the patched copy's) with ``clk`` at 0.909 ns, so that
+  sign-off's bench, activity and power run at 1.1 GHz (DR-49).
+* Sign-off configuration. ``signoff/langen_ffs_1g1.toml`` reads the limits
+  in ``signoff/langen_ffs_1g1.limits.toml``. That file is the locked limits
+  file with ``clk``'s ``period_ns`` at 0.909 and nothing else changed,
+  which ``make grade-check-limits`` checks. Its ``[frozen]`` table keeps
+  the ports, pins, pin order and outline against the extract.
+
+Everything else is the part's: the floorplan, the macro places, the power
+grid, the clock tree method and the stage scripts. The grade's layout is
+built in ``build/g1g1`` by the same stage scripts (``flow/grade.mk``).
+
+.. image:: ../runs/langen_ffs_1g1_routed.png
+   :alt: the routed layout of the 1.1 GHz grade
+   :width: 700
+
+Main figures against 1.2
+------------------------
+
+Sign-off's figures unless marked "own". 1.2's come from R19. 1.3's come from
+R24, the release run, which rebuilt the layout that R22 built and R23 signed
+off. Its sign-off figures are those of R23 and its own checks' those of R22
+(R24 record, section Figures).
+Figures marked "e" rest on the macro's typical-only view or its estimated
+3 mW (section Estimates of release 1.0, which still holds).
+
+==========================================  ================  ================  ========================
+figure                                      limit             1.2 (R19)         1.3 (R24)
+==========================================  ================  ================  ========================
+core clock at SS                            per grade         1.0 GHz           1.1 GHz
+setup at SS, func                           0 ps              +30.4 ps          +31.6 ps
+setup at TT / FF, func                      0 ps              +246.2 /          +188.7 / +239.3 ps
+                                                              +307.9 ps
+setup at SS, shift (100 MHz)                0 ps              +679.6 ps         +637.5 ps
+hold at SS / TT / FF, both modes            0 ps              +31.8 / +18.9 /   +30.3 / +16.4 / +7.7 ps
+                                                              +9.0 ps
+port budgets: target 400 ps, phase          as stated         sign-off's SDC    sign-off's SDC checks
+450 ps, ring 5 ns                                             checks pass       pass
+clock insertion at SS / FF (own)            350 ps            295.5 / 190.5 ps  265.5 / 175.9 ps
+clock skew at SS / FF (own)                 80 ps             47.5 / 30.5 ps    41.9 / 27.9 ps
+clock skew (sign-off)                       80 ps             40.6 ps           30.5 ps
+macro clock lead at FF (own)                12 ps             8.9 ps            7.4 ps
+hold buffers (own)                          10% of cell area  0.99%             0.64%
+SLVT cells (own)                            28%               0.8%              4.0%
+utilization, placed (own)                   52%               51.76%, with the  51.8%
+                                                              ECO
+utilization after layout                    52%, which sized  52.28%            52.28%
+                                            the outline
+static IR drop per rail, VSS / VDD          3%                0.42% / 0.33%, e  0.42% / 0.43%, e
+read latency, memory to consumer            4 cycles          4                 4
+solve time, stall run / workload            100,000 cycles    95,756 / 84,662   95,746 / 84,655
+die                                         103,232 um2       103,231 um2       103,231 um2
+routing layers                              M1 to M7          none above M7     none above M7
+DRC and LVS                                 clean             pass              pass
+standard cells after layout                 none              145,832           144,640
+cell area                                   none              24,652.4 um2      24,646.0 um2
+routed wire                                 none              1.0853e6 um       1.0950e6 um
+power on the sustained workload, TT         none              191.6 mW, e       204.2 mW, e
+leakage                                     none              2.65 mW, e        2.69 mW, e
+rtl: compare points on random cycles        none              2,078 of 109,408  2,082 of 109,408
+mutants caught, all / control draws         none              29/30, 18/20      29/30, 18/20
+==========================================  ================  ================  ========================
+
+The read latency is held by the RTL's assertions in every bench run, and
+both releases run the same RTL. The worst setup path at SS runs through the
+complex multiply of a shared butterfly (``u_xform.g_shared[2]``, from
+``a_wre[9]`` to ``b_rr_hi[14]``), as it did in 1.1, and no longer through
+1.2's solve timer. At TT and FF the worst setup path starts at the
+``phs_ready`` input. The worst
+hold path at TT and FF is a target port input, ``tgt_data[6]`` to
+``u_ingest.beat[6]``, +7.7 ps at FF. The R23 record lists the worst path of
+every corner and mode.
+
+The solve time figures are a few cycles lower than 1.2's (95,746 against
+95,756 and 84,655 against 84,662). The bench applies ``clk`` at 0.91 ns
+while ``ring_clk`` stays at 10 ns. The cause of the difference was not
+traced. Both stay under the 100,000 cycles of the specification.
+
+Vt flavors
+----------
+
+Setup repair used SLVT in the logic cones as planned. The own check on the
+grade's layout (R22, rerun in R24 with the same counts):
+
+======  =======  =====  ==============================================
+flavor  cells    share  where
+======  =======  =====  ==============================================
+SLVT    5,717    4.0%   976 clock-tree cells, 4,739 logic cells and
+                        the reset synchronizer's 2 flops
+LVT     21,314   14.7%
+RVT     117,609  81.3%
+total   144,640
+======  =======  =====  ==============================================
+
+In release 1.2 only the clock tree was SLVT (0.8%), and the layout was 84%
+RVT (the specification, section 1.1 GHz grade: plan). The plan expected 2 to
+6% SLVT against the 28% allowed. The scan flops stay as the scan swap makes
+them, since the flow keeps them out of repair.
+
+Hold buffers
+------------
+
+The hold cells come to 1,966 cells and 157.9 of 24,646.0 um2 of cell area,
+0.64% (own check, R22 and R24), against 3,064 cells and 0.99% in
+release 1.2 (R19) and the 10% allowed. The plan expected faster cells on
+short paths to need more padding, and the grade to stay under 2%. The figure
+came out lower than 1.2's instead, and the cause was not analysed.
+
+Cells and area
+--------------
+
+The layout has 144,640 cells, with 24,646.0 um2 of cell area (R23), against
+145,832 cells and 24,652.4 um2 in 1.2 (R19). Synthesis at 909 ps gave
+133,192 cells by sign-off's count, against 132,883 at 1,000 ps. The placed
+design is at 51.8% (own check, R22 and R24) against the 52% that
+sized the outline, which leaves 0.2 point, about 200 um2 or 0.8% of the
+cell area (DR-56).
+After layout it is at 52.28%, as 1.2 is.
+
+Power
+-----
+
+Sign-off's power run took its activity from the sustained workload, which
+the bench ran with ``clk`` at 0.91 ns where the grade's description gives
+0.909 ns. Figures at TT, R23 against R19:
+
+=================================  ===========  ===========
+figure                             1.2 (R19)    1.3 (R23)
+=================================  ===========  ===========
+total, e                           191.6 mW     204.2 mW
+macros, with 3 mW each, e          116.5 mW     121.9 mW
+clock network                      16.6 mW      17.7 mW
+leakage, e                         2.65 mW      2.69 mW
+leakage share of the total         1.4%         1.3%
+leakage of the standard cells      0.076 mW     0.116 mW
+leakage of the SLVT cells          0.038 mW     0.079 mW
+=================================  ===========  ===========
+
+The plan expected 205 to 210 mW and about 2.7 mW of leakage. The macros
+leak 2.58 mW in both releases, so the standard cells' share of the leakage
+stays small. The standard cells' and the SLVT cells' leakage were summed
+from the power check's table of every instance in each run. The IR drop on
+VDD rose from 0.33% to 0.43% (3.0 mV), within the block's 1% share
+(7 mV).
+
+Shortest period at SS
+---------------------
+
+The 1.3 layout was also timed at shorter periods with ``make grade-probe
+PROBE_PERIOD=... PROBE_DIR=build/g1g1/backend``, which times the final
+database at SS with the part's functional constraints at the given period
+and the flow's own extraction. This is timing only. It is not signed off, and
+hold, the other corners and every other check were not run at these
+periods.
+
+=========  ========  =================
+period     WNS       failing endpoints
+=========  ========  =================
+909 ps     +23.3 ps  0
+887 ps     +1.3 ps   0
+886 ps     +0.3 ps   0
+885 ps     -0.7 ps   1
+880 ps     -5.7 ps   5
+=========  ========  =================
+
+The shortest period that the layout meets is 886 ps (1.129 GHz). At 885 ps
+the one failing path runs from ``u_xform.g_shared[3].u_share.a_wim[2]`` to
+``b_ii_lo[26]`` through 20 gates, with 671 ps of logic after 84 ps of
+launch, over 25 um. At 880 ps a clock-bound path in the warper joins it. At
+909 ps the probe reads +23.3 ps where sign-off reads +31.6 ps, so the probe
+is the more pessimistic of the two by 8.3 ps on this layout (R23 record, section
+Shortest period at SS).
+
+Views
+-----
+
+``make grade-handoff`` writes the 1.3 views to
+``build/g1g1/backend/handoff/``, with the names of 1.1's. Sizes are from the
+build that R23 signed off. R24's build gave the same files byte for byte,
+except for the dates in the GDS's headers.
+
+================================  ============  ==========================================
+file                              size          against 1.2
+================================  ============  ==========================================
+``langen_ffs.gds``                227 MB        new layout, macros as empty cells
+``langen_ffs.lef``                52 KB         byte for byte 1.2's abstract
+``langen_ffs_SS.lib``, TT, FF     441 to        new timing models, one corner a session
+                                  448 KB
+``langen_ffs_SS.spef``, TT, FF    184 MB each   new parasitics
+``langen_ffs.v``                  20.4 MB       new netlist, with the scan chains
+``langen_ffs.func.sdc``, shift    72 and 77 KB  ``clk`` at 909 ps, the one-period bounds
+                                                at 909 ps, and new reference registers
+                                                for the port delays
+``langen_ffs.pins.rst``           11 KB         equal to ``doc/pins.rst``
+``langen_ffs.clock.txt``          2.4 KB        new arrivals
+================================  ============  ==========================================
+
+The port delays in the hand-off SDCs count from a reference register whose
+arrival is nearest the mean, and the new layout's mean arrival of ``clk`` is
+245.7 ps at SS and 157.3 ps at FF, against 266.4 and 169.8 ps in 1.2 (the
+clock reports of R22 and R19). The integration notes, section Release 1.3,
+give what this means for the chip.
+
+Known limits
+------------
+
+The limits of 1.1 and 1.2 that come from the design, the kit and the checks
+hold for 1.3. The macros stay empty cells in the GDS, the kit has no LVS
+deck, the source constraints need the SDC procedures that the sign-off
+command installs, the patched RTL was not proved against the 1.1 RTL, and
+the chip must grant the strip's height. The limits of the older layouts do
+not carry over. In particular no macro clock lags its registers in 1.3,
+with leads of 5.6 to 19.1 ps at SS and 1.6 to 7.4 ps at FF (clock report,
+R22). Besides:
+
+* The placed design has 0.2 point of margin to the own check's 52%, so a
+  fall-back that adds more than about 200 um2 of cells before placement
+  would fail it (DR-56). No fall-back was needed. After layout the block is
+  at 52.28%, over the 52% that sized the outline, as in 1.1 and 1.2.
+* The flow keeps every clock-tree cell as built and has no useful-skew
+  step, so a clock-bound path that stayed would need a step written for it
+  (DR-50). None stayed at 909 ps.
+* Each new layout moves the port margins, and an input path gets no credit
+  for the tree it shares with its reference register (DR-51). On this layout
+  the probe reads +123.9 and +152.5 ps on the target port (in, out) and
+  +84.9 and +132.2 ps on the phase port (R22).
+* The grade keeps SLVT in the logic cones. A repair kept to LVT and RVT
+  also closed 909 ps in memory but was not run as a layout (DR-52). SLVT
+  scan flops would need a swap of their own, then the scan flush and the
+  equivalence check (DR-53).
+* Sign-off's lock check found no locked limits file in the grade's
+  configuration, so it takes the grade's limits as its own (R23). ``make
+  grade-check-limits``, which CI runs, holds them to the locked file except
+  for the period.
+* Three mutants of sign-off's draw survive, the same three as in 1.1 and
+  1.2: number 27 in ``u_xform`` (``result_valid`` in the P5 start
+  condition), number 106 in the TGT bank (the write queue's second entry)
+  and number 112 at ``u_seq.mean`` (DR-40). None changes anything at the
+  ports.
+* rtl proves 33,438 of 35,520 registers' next states and every macro input.
+  2,082 of 109,408 compare points rest on 20,000 random cycles (R23). They
+  are undecided arithmetic: transform engine 1,390 (shared butterflies 912,
+  rotators 376, tails 102), warp 270, resampler 146, phase 112, ingest 85,
+  divider 79.
+* Paths into and out of the macros, the macro clock lead, the power and the
+  IR drop rest on the macro's typical-only view and the estimated 3 mW a
+  macro.
+* The power's activity comes from a run without cell delays, so glitch
+  power is left out, and that run applied ``clk`` at 0.91 ns rather than
+  0.909 ns.
+* DRC runs on 218 of the die's 1,088 windows of 10 um. 164,061 markers in 16
+  rules that stock blocks also break are not judged (R23), against 158,241
+  in 14 rules in 1.2 (R19). The two rules new to this layout,
+  ``LIG.SDT.S.8`` and ``V1.S.4``, have 1 and 2 markers.
+* The shortest period of 886 ps is timed only (section Shortest period at
+  SS) and is not a speed grade.
+* The scan flush and the patched copy's unit benches with the four-state
+  reset simulation run on this layout only as R24's own checks (scan flush
+  through 9 chains and 35,514 flops, unit benches 21 passed and 0 failed).
+
+
 Langen-FFS release 1.2
 ======================
 

@@ -608,7 +608,7 @@ u_seq                   1     16    wire             -36.9  86      316    464  
 u_ingest.g_lane         14    29    logic            -36.7  130     740    19    21     6
 u_xform.g_tail          13    45    logic, clock     -30.3  101     751    30    20     13
 u_divide                3     11    logic, clock     -14.6  131     680    49    15     11
-u_xform.g_unit0         2     2     logic            -9.7   74     605    177   14     20
+u_xform.g_unit0         2     2     logic            -9.7   74      605    177   14     20
 ======================  ====  ====  ===============  =====  ======  =====  ====  =====  =====
 
 (wire here counts buffers and wire together.) By class: 92 registers logic,

@@ -38,6 +38,12 @@ R20    9952d98     grade probe and   -69.9 p   -13.77 p                         
 R21    9952d98     grade layout,     +37.5 x   0         +11.4 x                     145,597  24,619
                    pins moved
 R22    9fd695c     grade layout      +25.4 x   0         +4.8 x                      144,640  24,646
+R23    9fd695c     grade record      +31.6 s   0         +7.7 s             0        144,640  24,646
+                   run, pass
+R24    8861757     grade release     +31.6 s   0         +7.7 s             0        144,640  24,646
+                   sign-off, pass
+R25    8861757     1.1 and 1.2       +30.4 s   0         +9.0 s   0         0        145,832  24,652
+                   rebuilt, same
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
@@ -58,13 +64,25 @@ own check passing. R19 signed off release 1.2 with the release bars, after
 the goal was restated on the frozen check's own count. Its figures equal
 R18's. Sign-off's own figures are in the records.
 
-R20 to R22 belong to release 1.3, the 1.1 GHz grade, and are timed with
+R20 to R24 belong to release 1.3, the 1.1 GHz grade, and are timed with
 ``clk`` at 909 ps. ``p`` marks the grade probe's timing of release 1.2's
 final database (R18's build) at 909 ps. R20's cell count is the grade's
 synthesis, whose area is given only with the macros (48,369.5 um2). R21 met
 909 ps, but 14 pins had moved against 1.2. R22 took its pins from 1.2 and
-met 909 ps too. The records give no overflow
-or DRC count for the grade's layouts.
+met 909 ps too. R23 ran the grade's whole sign-off with ``--record`` on
+R22's layout, passed, and wrote the grade's figures to ``signoff.csv``.
+R24 is ``make signoff`` from a clean checkout of ``8861757`` with the
+release bars, the sign-off of release 1.3, on a rebuild of the same layout.
+The records give no overflow for the grade's layouts, and no DRC count
+before R23, whose figure is sign-off's.
+
+R25 rebuilt releases 1.1 and 1.2 (``make handoff`` then ``make
+eco-handoff``) from a clean clone of ``8861757``, after the constraints took
+the period as a parameter and the stage scripts gained the grade's
+settings, and compared the results with R19's build byte for byte: the 1.1
+and 1.2 final DEFs, 1.2's final netlist, 1.1's abstract, 1.2's SS Liberty
+model and the ECO's report (``eco1.txt``) are all identical, so its figures
+are R19's. It ran no sign-off (``r25_rebuild_1_2.rst``).
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_timing_fixes.rst``, ``r04_first_route.rst``, ``r05_clean_route.rst``,
@@ -74,13 +92,19 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r14_release_signoff.rst``, ``r15_eco_layout.rst``, ``r16_eco_record.rst``,
 ``r17_eco_signoff.rst``, ``r18_eco_signoff.rst``,
 ``r19_eco_release_signoff.rst``, ``r20_grade_probe.rst``,
-``r21_grade_layout.rst`` and ``r22_grade_layout.rst``.
+``r21_grade_layout.rst``, ``r22_grade_layout.rst``,
+``r23_grade_record.rst``, ``r24_grade_release.rst`` and
+``r25_rebuild_1_2.rst``.
 ``langen_ffs_floorplan.png`` is the 1.1
 layout's floorplan (``make floorplan-image``), ``langen_ffs_eco1.png`` the
-ECO's added cells on it (``make eco-image``, R17's build).
+ECO's added cells on it (``make eco-image``, R17's build), and
+``langen_ffs_1g1_routed.png`` the grade's routed layout (``make
+grade-image``, the layout of R22 and R23).
 
-``signoff.csv`` holds the main figures of R13 for ``langen_ffs`` and of
-R16 for ``langen_ffs_eco1`` (``kept_nets_rerouted`` from R17's build),
-written by ``signoff run --record``. Sign-off's record check judges later
-runs against it, and R19 matched all 17 items without writing to it. Before
-R13 it held R08's figures, which R09 matched in all 16 figures.
+``signoff.csv`` holds the main figures of R13 for ``langen_ffs``, of
+R16 for ``langen_ffs_eco1`` (``kept_nets_rerouted`` from R17's build) and
+of R23 for ``langen_ffs_1g1``, written by ``signoff run --record``.
+Sign-off's record check judges later runs against it. R19 matched all 17
+items without writing to it, and R24 judged the grade's 14 against R23's
+and passed on all 16 items. Before R13 it held R08's figures, which R09
+matched in all 16 figures.
