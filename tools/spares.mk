@@ -5,3 +5,4 @@
 SPARES_EDIT_TOOL := laypnr -exit
 SPARE_TABLE_TOOL := laypnr -exit
 SPARES_PROBE_TOOL := laypnr -exit
+METAL_ECO_TOOL := laypnr -exit
