@@ -166,19 +166,20 @@ signoff-function:
 signoff-early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
-# Whole sign-off of the newest release, 1.3, the 1.1 GHz grade: the patched
-# copy to a new layout in build/g1g1 with its hand-off views, the sign-off
-# command on the grade's configuration, then the project's own checks on the
-# grade's layout (scripts/signoff_1g1.sh). make signoff-1.2 signs off release
-# 1.2, the 1.0 GHz part after its ECO: the 1.1 block to GDS, the solve-time
-# ECO on its final database, the sign-off command on the ECO's configuration,
-# then the own checks on the changed block (scripts/signoff_eco.sh). make
-# signoff-1.1 signs off release 1.1 alone: the block to GDS with its hand-off
-# views, the sign-off command on its final layout, then its own checks
+# Whole sign-off of the newest release, 1.4: release 1.3's layout rebuilt
+# in build/g1g1, its spare-cell pools in build/s1g1 with their hand-off
+# views, the sign-off command on the spares' configuration, then the own
+# checks on the 1.4 layout (scripts/signoff_spares.sh). make signoff-1.3
+# signs off release 1.3, the 1.1 GHz grade (scripts/signoff_1g1.sh);
+# make signoff-1.2 release 1.2, the 1.0 GHz part after its ECO
+# (scripts/signoff_eco.sh); make signoff-1.1 release 1.1 alone
 # (scripts/signoff.sh). SIGNOFF_JOBS sets the sign-off command's jobs.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff-1.1 signoff-1.2
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
+	scripts/signoff_spares.sh $(SIGNOFF_JOBS)
+
+signoff-1.3:
 	scripts/signoff_1g1.sh $(SIGNOFF_JOBS)
 
 signoff-1.2:
@@ -204,3 +205,6 @@ include eco/layout.mk
 
 # Speed grades of release 1.2's design: new layouts of the patched copy
 include flow/grade.mk
+
+# Spare-cell pools on the 1.1 GHz grade's final layout
+include flow/spares.mk

@@ -735,3 +735,185 @@ period, by the synthesis tool's own estimate); SLVT scan flops for the launching
 of the logic class (74 to 131 ps of launch); and useful skew for the clock
 class. A class that three such attempts leave failing stays open in
 ``signoff/pending`` with the shortest period reached and what limits it.
+
+Spare cells
+-----------
+
+Release 1.4 is release 1.3 with pools of spare cells in the free sites of its
+final layout, so that a later logic fix can be made in the metal and via
+masks alone. Such a change keeps every cell and filler where it is (sign-off's
+frozen check with ``base_layers``), so every gate, flop, buffer and constant
+that it needs must already stand nearby. No 1.3 cell moves, changes or goes,
+and the clock trees stay as they are.
+
+What a change needs
+~~~~~~~~~~~~~~~~~~~
+
+The changes this design can expect are small: a decode or a flag beside a
+counter (two to four gates and a flop), a register bit (a flop, and a gate
+for its synchronous reset or a mux for its enable), a gate in a valid or
+ready path, and a fix in a crossing (a flop or two). A register here resets
+synchronously through its D logic, so a new core or ring register is a scan
+flop plus a NOR2 or AND-OR gate with the domain's synchronized reset. Only
+the reset synchronizers have asynchronous flops. The library has no mux
+cell, so a mux is an AO22 with an inverter on its select.
+
+Release 1.2's change, the solve time, is one measure of a larger fix. It
+added 613 cells to release 1.1 (run R19): 183 buffers (mostly hold repair),
+155 AND-OR cells, 127 inverters, 84 flops, 61 NAND, NOR, AND or OR gates
+and 3 XOR gates. A change of that size is rare late in a project, and most
+of it was placed in one corner of the die, so the pools are sized for
+coverage rather than for one large change. Together they hold about as many
+cells of each class as that change used, and many more of the small gates
+that a short fix takes.
+
+How near a spare must be
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change costs time on the path it joins: the spare gate itself, and the
+wire from the logic to the spare and back. At 909 ps and SS, 95.7% or more of
+every logic unit's setup endpoints have at least 100 ps of slack (R24, the
+sign-off command's own extraction):
+
+==============  =========  ==========  ===============
+unit            endpoints  10th pct.   share >= 100 ps
+==============  =========  ==========  ===============
+u_xform         50,258     240 ps      98.3%
+u_ingest        4,374      168 ps      98.7%
+u_warp          3,694      132 ps      95.7%
+u_resample      2,512      212 ps      97.1%
+u_phase         1,532      139 ps      95.9%
+u_seq           583        218 ps      100%
+u_divide        506        127 ps      95.7%
+u_ring          358        719 ps      100%
+memory banks    9,980      237 ps      100%
+==============  =========  ==========  ===============
+
+We therefore budget a change at 100 ps of SS delay. One spare gate takes
+about 30 ps, which leaves 70 ps for the two wire legs, 35 ps each. An x1
+LVT driver (INVx1, NAND2x1) has about 5 kOhm of drive at SS, and the signal
+wires are estimated at 32 Ohm/um and 0.173 fF/um. A leg of length d then
+adds about 0.88 d ps for the driver and 0.0028 d^2 ps for the wire itself,
+so 35 ps allows d = 35 um. A spare gate of each kind must therefore be
+within 35 um (Manhattan, centre to centre) of every standard cell and of the
+target, phase and ring port pins. A new flop starts and ends paths of its
+own, so each of its legs can take the whole 70 ps, which allows 60 um. The
+spare asynchronous flops serve the reset synchronizers alone and stand
+within 20 um of their flops.
+
+The estimate has limits. The leg from the 1.3 logic to the spare is driven
+by a 1.3 cell, and a weaker one, such as an RVT flop's output, takes about
+47 ps at 35 um. A route on M2 (46 Ohm/um, 0.185 fF/um) takes about 38 ps. The
+1,214 endpoints (1.6%) under 100 ps at SS need a change planned on their
+own path, with the SLVT spares. The phase port's input ``phs_ready`` has
+91.8 ps. The ring runs on a 10 ns clock, so a ring change can take spares
+from further away than these bounds.
+
+The pools
+~~~~~~~~~
+
+There are three classes of pool. Gate pools are dense and hold the small
+gates, flop pools hold the flops and the less common gates, and one reset
+pool stands beside each reset synchronizer:
+
+=====  ======  ==========================================================  ========
+class  radius  cells in each pool                                          pool um2
+=====  ======  ==========================================================  ========
+g      35 um   two INVx1, BUFx2, two NAND2x1, NOR2x1, AOI22x1, OAI22x1,    1.24
+               XOR2x1, AO22x1 (LVT), INVx1, NAND2x1 (SLVT), TIELO, TIEHI
+f      60 um   four SDFHx1 (RVT), INVx2, BUFx4, NAND2x1, NOR2x1, XNOR2x1    2.17
+               (LVT), BUFx2 (SLVT), two TIELO, TIEHI
+r      20 um   two DFFASRHQNx1 (RVT), TIELO, TIEHI                          0.85
+=====  ======  ==========================================================  ========
+
+The gates are LVT, the logic's faster flavor, and each gate pool adds an SLVT
+inverter and NAND2 for a fix on a path near the limit. A Vt cannot change in
+a metal-only change, so these are the flavors a change can use. The flops
+are RVT, as are 34,786 of the design's 35,261 SDFHx1, so a spare flop's
+clock-to-output and hold match its neighbours'. Two of the core reset
+synchronizer's three flops are SLVT, so a spare asynchronous flop there is
+slower than the one it would replace. The cell sizes are those that the flow
+itself uses: the xp sizes are kept out of synthesis and repair, and so out of
+the pools.
+
+The pools are placed by ``flow/spares_plan.py`` on 1.3's final DEF. Each
+class starts with one row of pools along the middle of each band, spaced so
+that the band's edges are within reach. A greedy cover then adds a pool where
+it reaches the most cells still out of reach (the channels, the island and
+the band ends), and pools that the others make unnecessary are removed. The
+planner aims at the radius less 5 um, which is room for legalization. A
+pool's centre must have two and a half times the pool's width free within
+6 um in its own row and the rows above and below. A reset pool stands at the
+free site nearest its synchronizer's flops.
+
+On 1.3's layout this gives 89 gate pools, 32 flop pools and 2 reset pools:
+1,392 spare cells and 278 tie cells, 181.5 um2 in all. By class they are
+132 flops, 153 buffers, 299 inverters, 420 NAND and NOR gates, 267 AND-OR
+cells (a third of them AO22 for muxes) and 121 XOR or XNOR gates. Release
+1.3's placed design took 24,487 um2 of cells and 28,090 um2 of macros,
+51.80% of the 101,506 um2 core. With the pools it takes 51.98%, under the
+52% limit, so no area had to be recovered.
+
+A pool holds one or two cells of each kind, so a change that needs several
+gates of one kind (a four-bit field with enable muxes, say) takes the others
+from the next pools, up to about 60 to 80 um away. A field of more than four
+new flops takes flops from two or more flop pools. The register ring has one
+flop pool (four flops) within 60 um of all its flops.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is on a tie cell of its own pool, at most 16 inputs to a
+tie, and outputs are open. A tie net holds only its tie and spare inputs of
+its pool, so no spare pin is on a 1.3 net. Every pool has a TIELO and a
+TIEHI, so a change finds both constants nearby (a NAND2 used as an inverter
+keeps one input on the TIEHI). The inputs of the NAND2, AOI22 and AO22
+spares are tied high and all others low, except the asynchronous flops'
+SETN and RESETN, which are tied high so that the flops are neither set nor
+reset. The kit's ties have no fanout or load limit in their views. The limit
+of 16 keeps a tie net within its pool.
+
+The spare flops' clocks are tied low as well, and the flops are on no clock
+tree. This keeps 1.3's trees exactly, cell for cell (sign-off's frozen check
+holds ``clock_tree``, with the spares listed as new cells), so insertion,
+skew and hold stay 1.3's, and the flops draw no clock power. A tied flop can
+also take whichever clock and clock gate a change needs, while one on a tree
+would be on one leaf already. The cost comes when a change uses a flop: its
+clock pin then joins the nearest leaf net of the clock it needs. The
+alternative, every spare flop on the nearest leaf now, was measured on the
+1.4 layout (``make spares-clock-probe``, with the new wires routed and
+extracted; run R26): skew rises by 0.6 ps at SS and not at FF, worst hold
+and setup stay, and power at TT rises by at most 0.18 mW. Both choices are
+cheap, so the one that keeps the trees as signed off is taken.
+
+A spare scan flop keeps SE, SI and D on its tie. A change that uses one
+stitches it into a chain of its clock between two neighbouring chain flops:
+SI takes the first one's QN net, the second one's SI takes the spare's QN,
+and SE joins the nearest net of the scan-enable tree, all in metal. The chain
+grows by one flop and, because SDFHx1 gives QN, inverts once more. The scan
+flush counts every scan flop but the spares whose SE is still on a tie (from
+the spare table), so a stitched spare counts, and the chain list of the scan
+stitch must be updated with it.
+
+Names and hand-off
+~~~~~~~~~~~~~~~~~~
+
+A spare is named ``spare_<pool>_<kind><n>`` (for example ``spare_g07_nand20``
+or ``spare_f03_sdfh2``), a tie cell ``spare_<pool>_tie<lo|hi><n>`` and its net
+``spare_<pool>_<lo|hi><n>``. Pools are ``g00`` to ``g88``, ``f00`` to ``f31``,
+``rcore`` and ``rring``. The spares are placed FIXED so that no later
+legalization moves them. ``make spares-table`` writes the hand-off spare
+table (``langen_ffs.spares.tsv``) from the final database, with each cell's
+master, place, pool and the tie net of each input.
+
+Goals of the change
+~~~~~~~~~~~~~~~~~~~
+
+The frozen check starts from 1.3's final database and keeps ports, pins,
+pin order, outline, placement, logic and the clock trees. The goals were
+set from this plan before the first whole sign-off run: at most 1,690 cells
+added (the pools' 1,670 and up to 20 from repair), none removed, moved or
+resized, and at most 544 nets rerouted. The last counts every added net (278
+tie nets and up to 20 of repair) and the 1.3 nets that the router moves to
+reach the new pins, at most two beside each of the 123 pools. A run of the
+frozen check alone on the first prototype read 83 such nets for 121 pools.

@@ -342,12 +342,22 @@ foreach inst [$block getInsts] {
 check supplies [expr {![llength $open_supplies]}] \
     [expr {[llength $open_supplies] ? "[llength $open_supplies] open, such as [lrange $open_supplies 0 4]" : "every cell on VDD and VSS"}]
 
-# Scan flops
+# Scan flops. Spare flops (spare_*) stay off the chains with their scan
+# pins tied until a change stitches one in; the pool check holds them.
 set scan_flops {}
+set spare_flops 0
 foreach inst $cells {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         dict set scan_flops [$inst getName] 1
     }
+}
+if {$spare_flops} {
+    puts "note: $spare_flops spare scan flops left out of the scan checks"
 }
 
 # A buffer or inverter: one signal input and one output
