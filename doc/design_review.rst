@@ -12,7 +12,11 @@ integration reads a hand-off found DR-33 to DR-37, rebuilding it as 1.1
 found DR-38 to DR-41, and release 1.2's solve-time change, its bench and its
 ECO found DR-42 to DR-47. A review of the 1.1 GHz grade's plan (the
 specification, section 1.1 GHz grade: plan), by a reader who had no part in
-it and who also timed the grade's first layout, found DR-48 to DR-57. Each row gives the failing case, its severity, the fix that is now in the
+it and who also timed the grade's first layout, found DR-48 to DR-57. A
+review of release 1.4's spare-cell plan (the specification, section Spare
+cells), by a reader who had no part in it and who measured its first
+prototype, found DR-58 to DR-68, and the timing of the prototype and of
+R28 found DR-69. Each row gives the failing case, its severity, the fix that is now in the
 specification, and the test or run that covers it. "Bench" names a run of the
 top-level testbench (``+test=NAME``).
 
@@ -483,3 +487,102 @@ top-level testbench (``+test=NAME``).
      - The probe's programs are in ``tools/``, the plan names neither tool's
        commands, and runs R19 to R25 are recorded in ``runs/``.
      - ``runs/README.rst``
+   * - DR-58
+     - The frozen check's ``clock_tree`` item counts every added flop as a
+       change to the trees, tied clocks or not: 132 changes on the first
+       prototype.
+     - serious
+     - The configuration lists ``spare_*`` under ``except``, with the reason
+       that the spare flops' clocks are on ties. The trees' own cells,
+       places and sinks are still compared.
+     - sign-off frozen (R28)
+   * - DR-59
+     - The core reset pool stood 21 to 23 um from two of the core reset
+       synchronizer's three flops, over its 20 um, because the planner aimed
+       at all nine of the synchronizer's cells.
+     - serious
+     - The planner aims at the synchronizer's asynchronous flops, and the
+       pool check measures from them (11.1 um and 2.1 um now).
+     - ``make spares-check-pool`` (own check)
+   * - DR-60
+     - Nothing could make the next, metal-only change: the ECO stage removes
+       and places fill and legalizes, which breaks ``base_layers``.
+     - serious
+     - ``flow/metal_eco.tcl``, a stage that moves pins between nets, routes
+       the touched nets and refuses any change to a cell. The integration
+       notes give the procedure.
+     - ``make spares-rehearsal`` (R27): frozen with ``base_layers`` passes,
+       and a moved cell is refused
+   * - DR-61
+     - The gate and flop pools had only TIELO cells, so a change that needs
+       a constant 1 had to spend a spare inverter, and the plan's example
+       (a NAND2 as an inverter) was wrong.
+     - minor
+     - Every pool has a TIELO and a TIEHI. NAND2, AOI22 and AO22 inputs are
+       tied high.
+     - ``make spares-check-pool`` (tie levels)
+   * - DR-62
+     - With one cell of each kind in a gate pool, the second nearest AO22,
+       AOI22, OAI22 or XOR2 was up to 61 um away, and the fourth up to 82 um.
+     - minor
+     - Gate pools hold two INVx1 and two NAND2x1. The plan gives the
+       distances for changes that need several cells of one kind.
+     - the plan, section Spare cells
+   * - DR-63
+     - The SLVT spares were only in the flop pools, so the 1,214 endpoints
+       under 100 ps at SS had their nearest SLVT gate 28.6 um away at the
+       median and 32% of them beyond 35 um. The distance estimate assumed
+       an LVT x1 driver on both legs.
+     - minor
+     - An SLVT INVx1 and NAND2x1 are in every gate pool (35 um). The plan
+       states the weaker-driver and M2 figures as limits.
+     - ``make spares-check-pool`` (distance by kind)
+   * - DR-64
+     - The plan cited a measurement of the spare flops on the clock trees
+       that did not exist.
+     - minor
+     - ``make spares-clock-probe`` measures it with the new wires routed and
+       extracted.
+     - R26
+   * - DR-65
+     - The scan flush counted every flop not named ``spare_``, so a spare
+       stitched into a chain would leave the count one short.
+     - minor
+     - The count leaves out only the spare scan flops whose SE is still on a
+       tie, from the spare table.
+     - ``make spares-scan-flush`` (own check)
+   * - DR-66
+     - The stage checked the 1.3 cells only after legalization and not their
+       orientation, and left the spares PLACED, so a later legalization
+       could move them.
+     - minor
+     - The stage checks master, place and orientation of every 1.3 cell
+       after legalization and again after routing and fill, and places the
+       spares FIXED.
+     - the spare stage's log (R28)
+   * - DR-67
+     - The goals allowed 10 resized cells against a plan that changes no 1.3
+       cell, the rerouted-nets bound was 2.7 times the prototype's figure,
+       and the keep list left out ``logic``.
+     - minor
+     - Goals restated from the plan before the first whole run: none
+       resized, at most 544 nets. The check keeps ``logic`` and ``netlist``
+       as well.
+     - sign-off goals and frozen (R28)
+   * - DR-68
+     - The plan counted 35,514 scan flops as SDFHx1 (35,261 are), and did
+       not say that two of the core reset synchronizer's flops are SLVT.
+     - note
+     - The plan is corrected.
+     - the plan, section Spare cells
+   * - DR-69
+     - Sign-off's hold at FF reads 7.0 ps in 1.4 (R28) against 7.7 ps in
+       1.3, on 1.3's path (``tgt_data[6]`` to ``u_ingest.beat[6]``). The
+       port's input delay counts from the register whose clock arrival is
+       nearest the mean. The mean moved by under 0.01 ps with the 1.3 nets
+       that the router moved, and the choice fell on another register with
+       the same mean arrival but an early arrival 0.7 ps sooner.
+     - note
+     - None: the path and its cells are 1.3's, and it meets. The release
+       note gives both figures.
+     - sign-off slack (R28)

@@ -8,6 +8,59 @@ signals and grid on M1 to M7, and the chip's M8 and M9 grid and wires run over
 it. This page gives what chip integration needs to place, feed, clock and time
 the block. The port protocols are in the Langen-FFS interface.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with pools of spare cells in the free sites of
+its final layout (the Langen-FFS specification, section Spare cells). Every
+1.3 cell, the clock trees, the outline, the ports and the pins are 1.3's, so
+the block drops in where 1.3 stands, and 1.3's notes below hold for it.
+``make spares-handoff`` writes its views into ``build/s1g1/backend/handoff/``
+with 1.3's names, and adds the spare table ``langen_ffs.spares.tsv``. The
+netlist, SPEF and GDS hold the spares, whose outputs are open and whose
+inputs are on tie cells. The abstract (``langen_ffs.lef``), the pin table
+and the hand-off SDCs equal 1.3's byte for byte, and the timing models have
+1.3's pins and arcs, with values that differ in the last digits because the
+router moved some 1.3 nets beside the pools (builds of R28).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later logic fix on release 1.4 can be made in the metal and via masks
+alone, on the spares. It goes like this:
+
+1. Find the spares next to the logic to change, in the spare table (name,
+   master, place, pool and the tie net of each input) or by querying the
+   final database for ``spare_*`` cells of the kind needed. Every standard
+   cell has a spare gate of each gate-pool kind within 35 um and a spare
+   scan flop within 60 um.
+2. Write the change as a list of ``{INSTANCE PIN NET}`` entries, each moving
+   a pin to a net: a spare's inputs from their tie to the logic's nets, the
+   loads that the fix drives onto the spare's output, and unused inputs left
+   on the tie of the level they need (every pool has a TIELO and a TIEHI).
+   A new register is a spare scan flop whose CLK joins the leaf net that
+   clocks its neighbours, with a spare NOR2 or AND-OR gate for the domain's
+   synchronous reset. To keep scan, its SE joins the nearest scan-enable net
+   and it is stitched into a chain of its clock between two neighbours (SI
+   from one's QN, its QN to the other's SI), which inverts that chain once
+   more.
+3. Run ``flow/metal_eco.tcl`` on the final database with the list
+   (``METAL_ECO_BASE`` and ``METAL_ECO_CHANGES``). It moves the pins,
+   removes the wires of every touched net, routes them again and refuses,
+   before saving, any cell that is added, removed, moved, flipped or given
+   another master, fill and taps included. It runs no placement, fill or
+   repair. ``make spares-rehearsal`` runs it on a change that keeps the
+   function (run R27).
+4. Sign the change off with a configuration whose frozen check starts from
+   1.4's final database and keeps ``base_layers``, with the patched RTL for
+   equivalence. A fix on a path near its limit must be timed on extracted
+   wires, since the new wires can be up to 35 um long at each end.
+
+The masks that change are those of the wires and vias that the touched
+nets use: the router works on M2 to M7, so V1 to V6 and M2 to M7. The
+active, gate, implant and threshold layers, the contacts, M1 and the cells'
+own shapes stay, since every cell stays where it is.
+
 Release 1.3
 -----------
 
@@ -130,6 +183,10 @@ R14, the sign-off of release 1.1. ``make views`` writes it again as
 ``build/backend/handoff/langen_ffs.pins.rst``, and ``doc/pins.rst`` is its
 committed copy. The pin positions are set by the floorplan script, so a new
 layout keeps them unless the floorplan changes.
+
+.. image:: ../runs/langen_ffs_floorplan.png
+   :alt: floorplan of langen_ffs: twenty macros in one row, ten channels and the island
+   :width: 700
 
 .. include:: pins.rst
 
@@ -332,6 +389,22 @@ extracted wires, is nearest the mean at both SS and FF (``-reference_pin``).
 They time the block alone or flat with its netlist and SPEF, and the names
 inside the block do not exist at the chip's level when it uses the models.
 
+The project's own constraints do not stand alone.
+``constraints/langen_ffs.func.sdc`` and ``constraints/langen_ffs.shift.sdc``
+begin by sourcing the SDC procedures that the sign-off command installs,
+from their installed path (``source /opt/signoff/sdc.tcl``). That file
+provides ``at_mean_arrival``, which every port delay uses to name the
+register clock pin nearest the mean clock arrival. The 1.1 GHz grade's
+``constraints/langen_ffs_1g1.func.sdc`` and
+``constraints/langen_ffs_1g1.shift.sdc`` set the period and source the
+part's files by their path in the checkout. Reading any of them therefore
+needs the sign-off command installed. The hand-off SDCs are different.
+``flow/handoff_sdc.tcl`` reads the mode's constraints on the routed
+database and writes them out again, with every object and value in place
+(the chosen reference pins, the period and the one-period bounds), so they
+hold plain SDC commands with no procedure or variable. They stand alone,
+and they are the ones to give to the chip's timing.
+
 The abstract keeps the pins of the router's abstract and replaces its
 obstructions, which covered the whole die on every layer in use, the pins
 included, and also listed the implant layers. ``flow/views.tcl`` writes them
@@ -371,3 +444,39 @@ and the hold buffers, comes from the same view. The IR drop and the chip's
 share of it rest on the macros' estimated power (their typical view and 3 mW
 each). The models' arcs and the clock insertion do not rest on either, apart
 from the macros' clock pin loads.
+
+Repository
+----------
+
+The repository holds the design, its checks and its documents. Every view
+is built from it, and none is committed.
+
+Besides the hand-off targets above and the sign-off targets, the Makefile
+has ``make synth``, ``place``, ``cts``, ``route``, ``finish``, ``handoff``,
+``clock-report``, ``hold-cells-report``, ``eco-src``, ``eco-handoff``,
+``eco-units`` and ``eco-image``. The 1.1 GHz grade's targets are in
+``flow/grade.mk``: ``grade-synth``, ``grade-place``, ``grade-handoff``,
+``grade-checks`` (its own checks), ``grade-probe`` (its constraints on a
+finished layout, or another period with ``PROBE_PERIOD``),
+``grade-die-pins``, ``grade-check-sdc``, ``grade-check-limits`` and
+``grade-image``.
+
+=====================  ======================================================
+``doc/``               specification, interface, design review, integration
+                       notes, release notes
+``eco/``               release 1.2's patches and ECO make rules
+``model/``             bit-exact reference model and its tests
+``rtl/``               SystemVerilog, one module per file
+``tb/``                top-level testbench and the SRAM simulation model
+``tests/``             unit benches, the case generator and its cases
+``constraints/``       one SDC per mode, and the 1.1 GHz grade's, which set
+                       the core clock's period and source them
+``flow/``              layout scripts, one per stage, their settings, and
+                       the 1.1 GHz grade's settings and make rules
+``scripts/``           the project's own checks
+``tools/``             everything that names the team's tools
+``signoff/``           sign-off configurations and limits of each release,
+                       and release 1.2's die and pins, which the grade's
+                       floorplan and frozen check start from
+``runs/``              table of runs and a record of each that decided something
+=====================  ======================================================

@@ -1,3 +1,136 @@
+Langen-FFS release 1.4
+======================
+
+Release 1.4 is release 1.3 with 123 pools of spare cells in the free sites of
+its final layout, so that a later logic fix can be made in the metal and via
+masks alone. The design, the ports, the pins, the outline, every 1.3 cell and
+the clock trees are 1.3's. The Langen-FFS specification, section Spare
+cells, gives the plan, and the integration notes, section Metal-only
+changes, how a change uses the spares.
+
+The flow and settings of release 1.4 are those of commit ``a94e1eb``.
+``make signoff``
+rebuilds release 1.3's layout in ``build/g1g1`` (its final DEF came out as in
+R24, sha256 ``afef7529...``, which the own check ``s1g1_base_as_released``
+compares), plans and adds the pools in ``build/s1g1``, repairs and finishes
+the layout by the back end's own rules, writes the hand-off views, runs
+``signoff run signoff/langen_ffs_1g1_spares.toml`` and then every own check.
+Run R28 in the working tree, with ``--record``, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS langen_ffs_1g1_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with all nine own checks passing, and wrote the release's 14 main figures to
+``runs/signoff.csv``.
+
+The pool
+--------
+
+=====  =====  ======  =================================================  =====
+class  pools  radius  cells in each pool                                 um2
+=====  =====  ======  =================================================  =====
+g      89     35 um   two INVx1, BUFx2, two NAND2x1, NOR2x1, AOI22x1,    110.3
+                      OAI22x1, XOR2x1, AO22x1 (LVT), INVx1 and NAND2x1
+                      (SLVT), TIELO, TIEHI
+f      32     60 um   four SDFHx1 (RVT), INVx2, BUFx4, NAND2x1, NOR2x1,  69.5
+                      XNOR2x1 (LVT), BUFx2 (SLVT), two TIELO, TIEHI
+r      2      20 um   two DFFASRHQNx1 (RVT), TIELO, TIEHI                1.7
+=====  =====  ======  =================================================  =====
+
+That is 1,392 spare cells and 278 tie cells, 181.5 um2. The pool check
+(``make spares-check-pool``, R28) found every pool with its mix, all 3,130
+spare inputs on ties of their own pool (1,318 of them high, at most 16 to a
+tie), no spare output on a net, and these worst distances from a cell to its
+nearest spare of each kind:
+
+===================  ===================  ===================  ====================
+group                gate, at most 35 um  flop, at most 60 um  reset, at most 20 um
+===================  ===================  ===================  ====================
+every standard cell  32.0 um              56.5 um
+data and ring ports  31.1 um              55.9 um
+core reset flops                                               11.1 um
+ring reset flops                                               2.1 um
+===================  ===================  ===================  ====================
+
+Each unit's own worst distance is at or under the every-cell figure. The
+pools add 2.9 uW of leakage at TT (2.694 to 2.697 mW, sign-off's power, R24
+and R28), and the whole block's power on the workload stays at 204.2 mW.
+
+The spare flops' clocks are tied, so they are on no tree and the trees are
+1.3's. Putting each on the nearest leaf of its clock instead was measured on
+the 1.4 layout (R26): 0.5 ps more skew at SS and none at FF, no change in
+worst hold or setup, and at most 0.18 mW more at TT. The tied clocks keep
+the trees that 1.3 signed off and cost nothing until a spare is used.
+
+Figures against 1.3
+-------------------
+
+Sign-off's figures (1.3 from R24, 1.4 from R28):
+
+==============================  ===========================  ===========================
+figure                          1.3 (R24)                    1.4 (R28)
+==============================  ===========================  ===========================
+setup func, SS / TT / FF        +31.6 / +188.7 / +239.3 ps   +31.6 / +188.3 / +238.5 ps
+setup shift, SS / TT / FF       +637.5 / +730.0 / +780.0 ps  +637.5 / +729.4 / +779.5 ps
+hold, both modes, SS / TT / FF  +30.3 / +16.4 / +7.7 ps      +30.3 / +16.0 / +7.0 ps
+clock skew (sign-off)           30.5 ps                      30.5 ps
+cells                           144,640                      146,310
+cell area                       24,646 um2                   24,827 um2
+utilization after layout        52.28%                       52.46%
+power on the workload, TT       204.2 mW                     204.2 mW
+leakage, TT                     2.694 mW                     2.697 mW
+IR drop, VDD / VSS              0.43% / 0.42%                0.43% / 0.42%
+wire length                     1,095,022 um                 1,095,929 um
+DRC, judged rules               0                            0
+==============================  ===========================  ===========================
+
+The worst setup and hold paths are 1.3's. Hold at FF fell by 0.8 ps on the
+target port's ``tgt_data[6]``, because the port delay's reference register
+changed (design review DR-69). The own checks read 1.3's clock figures
+(insertion 223.6 to 265.5 ps at SS and 148.1 to 175.9 ps at FF, skew 41.9
+and 27.9 ps, macro lead at FF 1.6 to 7.4 ps), hold buffers at 0.64% of the
+cell area, SLVT at 4.1% of the cells with the spares (5,927 of 146,310), and
+the placed design with the pools at 51.98% (24,487 um2 of 1.3's placed cells
+and 181.5 um2 of pools, with the macros, over the core). The scan flush
+passed through the 9 chains and 35,514 flops, which leave out the spares.
+
+The frozen figures
+------------------
+
+Sign-off's frozen check starts from 1.3's final DEF and keeps ports, pins,
+pin order, outline, placement, logic, netlist and the clock trees, with
+``spare_*`` listed as new cells. Every item read 0 changes (R28). The goals
+were set from the plan before the first whole run:
+
+==============  ========  =====
+figure          R28       goal
+==============  ========  =====
+cells added     1,670     1,690
+cells removed   0         0
+cells moved     0         0
+cells resized   0         0
+nets rerouted   354       544
+==============  ========  =====
+
+The 354 rerouted nets are the 278 tie nets and 76 1.3 nets that the router
+moved to reach the new pins. The repair stage found nothing to repair, so
+no cell beyond the pools was added.
+
+Known limits
+------------
+
+* The utilization after layout is 52.46%, over the 52% that sized the
+  outline, as in every release. The own check holds 1.3's placed design
+  plus the pools to 52%, at 51.98%, which leaves about 24 um2.
+* A change that needs several cells of one kind takes the second and later
+  ones from the next pools, up to about 60 to 80 um away, and a change on a
+  path with under 100 ps of setup slack at SS (1,214 endpoints) must be
+  timed on its own path.
+* The metal-only stage was rehearsed on a change that keeps the function
+  (R27), and its retry on a pin without access has never run.
+* The limits of release 1.3 hold as written below.
+
 Langen-FFS release 1.3
 ======================
 
@@ -17,8 +150,9 @@ grade's sign-off figures in ``runs/signoff.csv``.
 
 Release 1.3 is signed off. ``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8 make signoff``
 was run from a clean clone of ``8861757`` with an empty build folder (run
-R24, started at 03:19 UTC). It applied the patches to a copy, built the
-grade's layout in ``build/g1g1`` to GDS and views, ran ``signoff run
+R24, started at 03:19 UTC, by the target that is now ``make
+signoff-1.3``). It applied the patches to a copy, built the grade's layout
+in ``build/g1g1`` to GDS and views, ran ``signoff run
 signoff/langen_ffs_1g1.toml --release`` on it, and then ran every own check:
 
 .. code-block:: text
@@ -38,9 +172,11 @@ signoff/langen_ffs_1g1.toml --release`` on it, and then ran every own check:
 The record check judged R24 against the 14 figures that R23 wrote to
 ``runs/signoff.csv`` from the same layout and passed on all 16 items. Lock
 had nothing to compare in the clean clone, and ``signoff lock`` passes in
-the working tree. Releases 1.1 and 1.2 stay signed off. ``make
-signoff-1.1`` and ``make signoff-1.2`` sign them off alone, each with its
-own scripts and settings, and ``make signoff`` now signs off 1.3.
+the working tree. At 8 jobs the whole target took about 75 minutes, and the
+sign-off run's last check ended at 3,922 s. The machine also ran a CI run
+and the rebuild of releases 1.1 and 1.2 (R25) at the time. Releases 1.1 and
+1.2 stay signed off. ``make signoff-1.1`` and ``make signoff-1.2`` sign
+them off alone, each with its own scripts and settings.
 
 What the chip sees
 ------------------
@@ -195,8 +331,8 @@ Cells and area
 
 The layout has 144,640 cells, with 24,646.0 um2 of cell area (R23), against
 145,832 cells and 24,652.4 um2 in 1.2 (R19). Synthesis at 909 ps gave
-133,192 cells by sign-off's count, against 132,883 at 1,000 ps. The placed
-design is at 51.8% (own check, R22 and R24) against the 52% that
+133,192 cells by sign-off's count (R23), against 132,883 at 1,000 ps. The
+placed design is at 51.8% (own check, R22 and R24) against the 52% that
 sized the outline, which leaves 0.2 point, about 200 um2 or 0.8% of the
 cell area (DR-56).
 After layout it is at 52.28%, as 1.2 is.
@@ -254,6 +390,41 @@ launch, over 25 um. At 880 ps a clock-bound path in the warper joins it. At
 909 ps the probe reads +23.3 ps where sign-off reads +31.6 ps, so the probe
 is the more pessimistic of the two by 8.3 ps on this layout (R23 record, section
 Shortest period at SS).
+
+Continuous integration
+----------------------
+
+``make ci`` runs four groups side by side. The first runs the model's tests
+and the unit benches, and the second the sign-off function checks (design,
+bench, coverage, mutants). The third runs synthesis and layout through
+detailed placement, then the floorplan and scan check with its bad inputs,
+the equivalence check of the placed netlist against the RTL, and the early
+sign-off run on the placed design. The fourth applies release 1.2's patches
+to a copy, runs the model tests and unit benches there, and runs the
+sign-off function checks on the patched copy, as the second group does on
+the 1.1 RTL. Beside the ECO's checks, it synthesizes the patched copy for
+the 1.1 GHz grade and then holds the grade's constraints and limits to the
+part's (``make grade-check-limits grade-check-sdc``, with their bad
+inputs). Each step's log is in ``build/ci/``.
+
+=================================  ==============  ==================================
+``.ci/run``                        result          time
+=================================  ==============  ==================================
+clean clone of ``9fd695c``, empty  16 passed,      16 minutes 32 seconds in all,
+``HOME``, beside R23               0 failed        package installs included. The
+                                                   grade's synthesis took 52 s and
+                                                   its constraints and limits 128 s.
+``8861757``, the release commit,   16 passed,      19 minutes 32 seconds in all, with
+beside the heavy part of R24       0 failed        groups of 1,168 s. The longest
+                                                   group was the patched copy's unit
+                                                   benches with the solve-time bad
+                                                   inputs.
+clean clone of ``9cdd12b``, empty  16 passed,      15 minutes 13 seconds in all, with
+``HOME``, alone on the machine     0 failed        groups of 911 s
+=================================  ==============  ==================================
+
+The commits from ``8861757`` to ``9cdd12b`` change only documents and run
+records.
 
 Views
 -----
@@ -320,7 +491,10 @@ R22). Besides:
   1.2: number 27 in ``u_xform`` (``result_valid`` in the P5 start
   condition), number 106 in the TGT bank (the write queue's second entry)
   and number 112 at ``u_seq.mean`` (DR-40). None changes anything at the
-  ports.
+  ports. A P5 start always comes with valid, and TGT writes never meet a
+  TGT read, so the second entry is never used. Both are redundant logic
+  that the RTL freeze keeps. The third reloads ``u_seq.mean`` outside a
+  solve's start, when ``frame_mean`` cannot change.
 * rtl proves 33,438 of 35,520 registers' next states and every macro input.
   2,082 of 109,408 compare points rest on 20,000 random cycles (R23). They
   are undecided arithmetic: transform engine 1,390 (shared butterflies 912,
@@ -336,6 +510,11 @@ R22). Besides:
   rules that stock blocks also break are not judged (R23), against 158,241
   in 14 rules in 1.2 (R19). The two rules new to this layout,
   ``LIG.SDT.S.8`` and ``V1.S.4``, have 1 and 2 markers.
+* The kit has no LVS deck. Sign-off's lvs traces the GDS's metal and vias
+  to the cells' pins and extracts no device, with the macros as their LEF
+  pins.
+* Sign-off's equiv and rtl compare with ``scan_en`` at 0 and leave the nine
+  ``scan_out`` ports out. The scan chains are judged by the own scan flush.
 * The shortest period of 886 ps is timed only (section Shortest period at
   SS) and is not a speed grade.
 * The scan flush and the patched copy's unit benches with the four-state
@@ -370,8 +549,10 @@ Lock had nothing to compare in the clean checkout, which has no locked copy
 beside it, and ``signoff lock`` passes in the working tree. Antenna,
 rebuilt, levels and faults had nothing to judge (the kit has no antenna
 rules, and no view is rebuilt, no macro is a hardened block and no fault is
-listed). The record check passed on all 17 of its items. Release 1.1
-stays signed off as well, and ``make signoff-1.1`` signs it off alone.
+listed). The record check passed on all 17 of its items. At 8 jobs the
+whole target took about 79 minutes, and the sign-off run's last check
+ended at 3,799 s. Release 1.1 stays signed off as well, and ``make
+signoff-1.1`` signs it off alone.
 
 The change
 ----------
@@ -566,7 +747,8 @@ is unchanged at every corner (at FF, ``u_phase.phs_data[29]`` to
 FF (+70.6 ps to ``scan_out[8]``). The
 utilization after layout, 52.28%, is over the 52% that sized the outline,
 as 1.1's 52.21% is; the own check holds the 1.1 placed design plus the
-ECO's net added cell area (75.0 um2) to 52% (design review DR-47).
+ECO's net added cell area (75.0 um2) to 52%, 51.76% here, and it fails on a
+case that adds 1,200 flops (design review DR-47).
 
 The same three mutants survive as in 1.1 (in ``u_xform``, the TGT bank and
 ``u_seq.mean``). Of the 30 mutants of the ``all`` draw, one (number 18)
@@ -602,9 +784,10 @@ Langen-FFS release 1.1
 ======================
 
 Release 1.1 is the block ``langen_ffs`` as commit ``6436a80``, with this note.
-It is signed off: ``SIGNOFF_RELEASE=1 make signoff`` from a clean checkout
-of that commit (run R14) ran ``signoff run signoff/langen_ffs.toml
---release`` on the rebuilt block and then every own check, all passing:
+It is signed off: ``SIGNOFF_JOBS=6 SIGNOFF_RELEASE=1 make signoff`` from a
+clean checkout of that commit (run R14) ran ``signoff run
+signoff/langen_ffs.toml --release`` on the rebuilt block and then every own
+check, all passing:
 
 .. code-block:: text
 
@@ -619,7 +802,9 @@ release.
 What changed since 1.0
 ----------------------
 
-Release 1.0 is commit ``16bc7be`` (release note below). Since then:
+Release 1.0 is commit ``16bc7be`` (release note below). The RTL freeze is
+commit ``1e27ffc``, and from there an RTL change needs a reason from a
+report, a review or a failing test, written in its commit. Since 1.0:
 
 * The resampler's lane and stage arrays are packed arrays. The registers,
   widths, resets and enables are those of 1.0, and ``make rtl-proof`` proves
@@ -693,6 +878,17 @@ die                                         103,232 um2       103,231 um2       
 solve time                                  100,000 cycles    95,756 cycles     95,756 cycles
 ==========================================  ================  ================  ================
 
+In R14 the own clock report gives 190.3 ps of insertion and 30.3 ps of skew
+at FF. The solve time of 95,756 cycles is that of the stall run, whose frame
+is queued behind another, and the sustained workload takes 84,662 cycles.
+Clock insertion at SS had 3.2 ps of margin with the LVT tree of R07. The
+SLVT tree gave 57.1 ps of margin in R08 and gives 54.9 ps in R14.
+
+Standard cells are reported against the plan and not judged. Synthesis gave
+132,789 cells (R14), and the layout has 145,236 cells with 24,578 um2 of
+cell area, against the corrected plan's about 146,000 cells and 24,750 um2
+(the specification, section Planned size).
+
 Equivalence of the layout with the RTL
 --------------------------------------
 
@@ -751,7 +947,10 @@ ended the same way:
 
    SIGNOFF PASS langen_ffs: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Both runs are recorded in ``runs/``.
+Both runs are recorded in ``runs/``. Before them, R07, a whole sign-off
+from a clean checkout, failed on the rtl check alone, which passed when run
+alone. The list of moved registers was settled in R08, and that run passed
+whole (R08 run record).
 
 The RTL is the freeze of commit ``1e27ffc``. The commits up to ``0f8f2de``
 change only documents and run records, and build the same layout and views.
@@ -830,4 +1029,8 @@ Known limits
   they need the sign-off command installed. The hand-off SDCs are resolved
   and stand alone.
 * The block's height, 161.46 um, comes from the corrected planned size, not
-  from the neighbours in the chip's floorplan, which must grant it.
+  from the neighbours in the chip's floorplan, which must grant it (design
+  review DR-26).
+* The ECO stage's hold repair adds buffers at endpoints that already meet
+  its margin. ``make hold-cells-report`` lists them by endpoint and macro
+  input (R08 run record, section Hold buffers of the ECO).

@@ -418,7 +418,7 @@ and hold buffers                                R05
 corrected plan         about 146k   24,750      used to size the core
 =====================  ===========  ==========  =========================
 
-The figures measured after each layout are in the README and the run
+The figures measured after each layout are in the release notes and the run
 records.
 
 Floorplan
@@ -882,7 +882,7 @@ would be on one leaf already. The cost comes when a change uses a flop: its
 clock pin then joins the nearest leaf net of the clock it needs. The
 alternative, every spare flop on the nearest leaf now, was measured on the
 1.4 layout (``make spares-clock-probe``, with the new wires routed and
-extracted; run R26): skew rises by 0.6 ps at SS and not at FF, worst hold
+extracted; run R26): skew rises by 0.5 ps at SS and not at FF, worst hold
 and setup stay, and power at TT rises by at most 0.18 mW. Both choices are
 cheap, so the one that keeps the trees as signed off is taken.
 

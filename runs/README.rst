@@ -44,6 +44,12 @@ R24    8861757     grade release     +31.6 s   0         +7.7 s             0   
                    sign-off, pass
 R25    8861757     1.1 and 1.2       +30.4 s   0         +9.0 s   0         0        145,832  24,652
                    rebuilt, same
+R26    a94e1eb     spare flops on    +25.4 x   0         +4.9 x                      146,310  24,827
+                   the trees, probe
+R27    a94e1eb     metal-only                                                        146,310  24,827
+                   rehearsal
+R28    a94e1eb     1.4 record run,   +31.6 s   0         +7.0 s             0        146,310  24,827
+                   pass
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
@@ -76,6 +82,12 @@ release bars, the sign-off of release 1.3, on a rebuild of the same layout.
 The records give no overflow for the grade's layouts, and no DRC count
 before R23, whose figure is sign-off's.
 
+R26 to R28 belong to release 1.4, the 1.1 GHz layout with its spare-cell
+pools. R26 measured, in memory, the spare flops on the clock trees (the
+figures are those of the layout without them). R27 rehearsed a metal-only
+change on the spares and ran the frozen check alone on it. R28 ran 1.4's
+whole sign-off with ``--record`` and wrote its figures to ``signoff.csv``.
+
 R25 rebuilt releases 1.1 and 1.2 (``make handoff`` then ``make
 eco-handoff``) from a clean clone of ``8861757``, after the constraints took
 the period as a parameter and the stage scripts gained the grade's
@@ -93,17 +105,21 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r17_eco_signoff.rst``, ``r18_eco_signoff.rst``,
 ``r19_eco_release_signoff.rst``, ``r20_grade_probe.rst``,
 ``r21_grade_layout.rst``, ``r22_grade_layout.rst``,
-``r23_grade_record.rst``, ``r24_grade_release.rst`` and
-``r25_rebuild_1_2.rst``.
+``r23_grade_record.rst``, ``r24_grade_release.rst``,
+``r25_rebuild_1_2.rst``, ``r26_spares_clock_probe.rst``,
+``r27_metal_rehearsal.rst`` and ``r28_spares_record.rst``.
 ``langen_ffs_floorplan.png`` is the 1.1
 layout's floorplan (``make floorplan-image``), ``langen_ffs_eco1.png`` the
 ECO's added cells on it (``make eco-image``, R17's build), and
 ``langen_ffs_1g1_routed.png`` the grade's routed layout (``make
-grade-image``, the layout of R22 and R23).
+grade-image``, the layout of R22 and R23), and ``langen_ffs_1g1_spares.png``
+release 1.4's spare-cell pools on it (``make spares-image``, the layout of
+R28).
 
 ``signoff.csv`` holds the main figures of R13 for ``langen_ffs``, of
 R16 for ``langen_ffs_eco1`` (``kept_nets_rerouted`` from R17's build) and
-of R23 for ``langen_ffs_1g1``, written by ``signoff run --record``.
+of R23 for ``langen_ffs_1g1`` and of R28 for ``langen_ffs_1g1_spares``,
+written by ``signoff run --record``.
 Sign-off's record check judges later runs against it. R19 matched all 17
 items without writing to it, and R24 judged the grade's 14 against R23's
 and passed on all 16 items. Before R13 it held R08's figures, which R09

@@ -168,8 +168,9 @@ Not run
 -------
 
 No CI run is part of this record. The final CI run on ``8861757`` is given
-in the README. Lock was judged only by ``signoff lock`` in the working tree,
-which passes, not in the fresh clone.
+in the release note 1.3, section Continuous integration. Lock was judged
+only by ``signoff lock`` in the working tree, which passes, not in the
+fresh clone.
 
 The run does not rebuild release 1.2, because the frozen check starts from
 the committed extract of 1.2's final layout, so no ECO report of 1.2 is
