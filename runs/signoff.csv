@@ -27,6 +27,20 @@ langen_ffs_1g1,setup_slack_ns,0.031623
 langen_ffs_1g1,synth_cells,133192
 langen_ffs_1g1,timed_endpoints,147720
 langen_ffs_1g1,wire_length_um,1.09502e+06
+langen_ffs_1g1_spares,bench_solve_cycles,84655
+langen_ffs_1g1_spares,cell_area_um2,24827.5
+langen_ffs_1g1_spares,core_area_um2,101506
+langen_ffs_1g1_spares,die_area_um2,103231
+langen_ffs_1g1_spares,excepted_endpoints,355
+langen_ffs_1g1_spares,exceptions,17
+langen_ffs_1g1_spares,hold_slack_ns,0.006963
+langen_ffs_1g1_spares,max_delays_ns,0.909
+langen_ffs_1g1_spares,period_ns,0.909
+langen_ffs_1g1_spares,power_mw,204.165
+langen_ffs_1g1_spares,setup_slack_ns,0.031623
+langen_ffs_1g1_spares,synth_cells,133192
+langen_ffs_1g1_spares,timed_endpoints,147720
+langen_ffs_1g1_spares,wire_length_um,1.09593e+06
 langen_ffs_eco1,bench_solve_cycles,84662
 langen_ffs_eco1,cell_area_um2,24652.4
 langen_ffs_eco1,core_area_um2,101506
