@@ -8,14 +8,32 @@ the clock trees are 1.3's. The Langen-FFS specification, section Spare
 cells, gives the plan, and the integration notes, section Metal-only
 changes, how a change uses the spares.
 
-The flow and settings of release 1.4 are those of commit ``a94e1eb``.
+Release 1.4 is commit ``7ad2b84`` with this note. Its flow, settings and
+layout are those of commit ``a94e1eb``, and the commits between add
+documents, run records and the release's figures in ``runs/signoff.csv``.
+
+Release 1.4 is signed off. ``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8 make signoff``
+was run from a clean clone of ``7ad2b84`` with an empty build folder (run
+R29, 77 minutes) and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS langen_ffs_1g1_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with all nine own checks passing and ``release`` true in its report. The
+record check judged it against R28's figures and passed on all 16 items.
+Lock had nothing to compare in the clean clone, and ``signoff lock`` passes
+in the working tree. The rebuild gave release 1.3's final DEF of R24 and
+1.4's of R28 byte for byte, so the figures below are those of both runs.
+CI passed on the same commit (16 passed, 0 failed, 14 minutes 48 seconds).
+
 ``make signoff``
 rebuilds release 1.3's layout in ``build/g1g1`` (its final DEF came out as in
 R24, sha256 ``afef7529...``, which the own check ``s1g1_base_as_released``
 compares), plans and adds the pools in ``build/s1g1``, repairs and finishes
 the layout by the back end's own rules, writes the hand-off views, runs
 ``signoff run signoff/langen_ffs_1g1_spares.toml`` and then every own check.
-Run R28 in the working tree, with ``--record``, ended:
+Run R28, the first whole run, in the working tree with ``--record``, ended:
 
 .. code-block:: text
 
@@ -129,6 +147,9 @@ Known limits
   timed on its own path.
 * The metal-only stage was rehearsed on a change that keeps the function
   (R27), and its retry on a pin without access has never run.
+* ``make signoff-1.3``, ``make signoff-1.2`` and ``make signoff-1.1`` were
+  not run again for this release. Their scripts, configurations and stage
+  rules are unchanged, and R29 rebuilt 1.3's final DEF as in R24.
 * The limits of release 1.3 hold as written below.
 
 Langen-FFS release 1.3

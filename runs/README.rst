@@ -50,6 +50,8 @@ R27    a94e1eb     metal-only                                                   
                    rehearsal
 R28    a94e1eb     1.4 record run,   +31.6 s   0         +7.0 s             0        146,310  24,827
                    pass
+R29    7ad2b84     1.4 release       +31.6 s   0         +7.0 s             0        146,310  24,827
+                   sign-off, pass
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
@@ -82,11 +84,13 @@ release bars, the sign-off of release 1.3, on a rebuild of the same layout.
 The records give no overflow for the grade's layouts, and no DRC count
 before R23, whose figure is sign-off's.
 
-R26 to R28 belong to release 1.4, the 1.1 GHz layout with its spare-cell
+R26 to R29 belong to release 1.4, the 1.1 GHz layout with its spare-cell
 pools. R26 measured, in memory, the spare flops on the clock trees (the
 figures are those of the layout without them). R27 rehearsed a metal-only
 change on the spares and ran the frozen check alone on it. R28 ran 1.4's
-whole sign-off with ``--record`` and wrote its figures to ``signoff.csv``.
+whole sign-off with ``--record`` and wrote its figures to ``signoff.csv``,
+and R29 is ``make signoff`` from a clean checkout of ``7ad2b84`` with the
+release bars, the sign-off of release 1.4, on a byte-identical rebuild.
 
 R25 rebuilt releases 1.1 and 1.2 (``make handoff`` then ``make
 eco-handoff``) from a clean clone of ``8861757``, after the constraints took
@@ -107,7 +111,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r21_grade_layout.rst``, ``r22_grade_layout.rst``,
 ``r23_grade_record.rst``, ``r24_grade_release.rst``,
 ``r25_rebuild_1_2.rst``, ``r26_spares_clock_probe.rst``,
-``r27_metal_rehearsal.rst`` and ``r28_spares_record.rst``.
+``r27_metal_rehearsal.rst``, ``r28_spares_record.rst`` and
+``r29_spares_release.rst``.
 ``langen_ffs_floorplan.png`` is the 1.1
 layout's floorplan (``make floorplan-image``), ``langen_ffs_eco1.png`` the
 ECO's added cells on it (``make eco-image``, R17's build), and
@@ -117,10 +122,10 @@ release 1.4's spare-cell pools on it (``make spares-image``, the layout of
 R28).
 
 ``signoff.csv`` holds the main figures of R13 for ``langen_ffs``, of
-R16 for ``langen_ffs_eco1`` (``kept_nets_rerouted`` from R17's build) and
-of R23 for ``langen_ffs_1g1`` and of R28 for ``langen_ffs_1g1_spares``,
-written by ``signoff run --record``.
-Sign-off's record check judges later runs against it. R19 matched all 17
-items without writing to it, and R24 judged the grade's 14 against R23's
-and passed on all 16 items. Before R13 it held R08's figures, which R09
+R16 for ``langen_ffs_eco1`` (``kept_nets_rerouted`` from R17's build), of
+R23 for ``langen_ffs_1g1`` and of R28 for ``langen_ffs_1g1_spares``,
+written by ``signoff run --record``. Sign-off's record check judges later
+runs against it. R19 matched all 17 items without writing to it. R24
+judged the grade's 14 figures against R23's, and R29 release 1.4's against
+R28's, and both passed on all 16 items. Before R13 it held R08's figures, which R09
 matched in all 16 figures.
