@@ -27,13 +27,13 @@ in the working tree. The rebuild gave release 1.3's final DEF of R24 and
 1.4's of R28 byte for byte, so the figures below are those of both runs.
 CI passed on the same commit (16 passed, 0 failed, 14 minutes 48 seconds).
 
-``make signoff``
-rebuilds release 1.3's layout in ``build/g1g1`` (its final DEF came out as in
-R24, sha256 ``afef7529...``, which the own check ``s1g1_base_as_released``
-compares), plans and adds the pools in ``build/s1g1``, repairs and finishes
-the layout by the back end's own rules, writes the hand-off views, runs
-``signoff run signoff/langen_ffs_1g1_spares.toml`` and then every own check.
-Run R28, the first whole run, in the working tree with ``--record``, ended:
+``make signoff`` rebuilds release 1.3's layout in ``build/g1g1``, whose
+final DEF the own check ``s1g1_base_as_released`` compares with R24's (sha256
+``afef7529...``). It then plans and adds the pools in ``build/s1g1``, repairs
+and finishes the layout by the back end's own rules, writes the hand-off
+views, runs ``signoff run signoff/langen_ffs_1g1_spares.toml`` and then
+every own check. R28, the first whole run, in the working tree with
+``--record``, ended:
 
 .. code-block:: text
 
