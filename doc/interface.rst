@@ -111,14 +111,18 @@ bits      field             meaning
 37        ``err_restart``   a ``tgt_first`` came inside a frame
 36        ``err_no_eig``    a target frame was dropped for want of a grid
 35        ``err_ring``      a ring frame had the wrong length or ``STEPS`` = 0
-34:32     0
+34        ``err_overrun``   an output frame took more than 100,000 ``clk``
+                            cycles (section Solve-time overrun)
+33:32     0
 31:16     ``frame_count``   output frames completed since the core reset
 15:0      ``solve_time``    half the solve time of the last output frame,
                             in ``clk`` cycles, saturating at 0xFFFF
 ========  ================  ===============================================
 
-The error flags are sticky until the reset of their own domain (``err_ring``
-is the ring's, the others the core's). Release 1.1 reads 0 in bits 15:0.
+The error flags ``err_restart``, ``err_no_eig``, ``err_ring`` and
+``err_overrun`` are sticky until the reset of their own domain (``err_ring``
+is the ring's, the others the core's). Release 1.1 reads 0 in bits 15:0, and
+releases 1.4 and earlier read 0 in bit 34.
 
 Solve time
 ~~~~~~~~~~
@@ -149,6 +153,40 @@ Example: a frame whose last target beat moves on edge 5,000 and whose last
 phase beat moves on edge 89,501 took 84,501 cycles and reads 42,250
 (0xA50A).
 
+Solve-time overrun
+~~~~~~~~~~~~~~~~~~
+
+``err_overrun`` tells the host that a frame missed the solve-time limit of
+the Langen-FFS specification (section Solve time), so the host need not read
+``solve_time`` after every frame. It sets when an output frame is counted
+whose ``E - S`` is more than 100,000 cycles, with ``E`` and ``S`` as in the
+section above. It sets on the edge after ``E``, the edge on which
+``frame_count`` counts that frame, so every status word that carries the
+frame's count also carries its flag.
+
+- A frame of exactly 100,000 cycles leaves the flag as it was. One of 100,001
+  cycles sets it.
+- A frame of 131,070 cycles or more sets it, although ``solve_time`` then
+  reads 0xFFFF.
+- Only a counted frame can set it. Eigenvalue frames, dropped frames, frames
+  abandoned by a ``tgt_first`` or cut by a core reset, and a frame whose
+  count edge comes while the core is in reset never set it.
+- Once set it stays set until the core's reset, which clears it with the
+  other core flags. Later frames within the limit do not clear it.
+- Configuration bits 34:32 stay reserved and ignored, so no ring write sets
+  or clears it.
+
+The flag reaches the ring's status word through the same exchange as the
+other core flags (section Configuration and status handshake).
+
+Example: a frame whose last target beat moves on edge 5,000 and whose last
+phase beat moves on edge 105,001 took 100,001 cycles. On edge 105,002
+``frame_count`` counts it, ``solve_time`` becomes 50,000 (0xC350) and
+``err_overrun`` sets. Had the last phase beat moved on edge 105,000, the
+frame would have taken exactly 100,000 cycles and the flag would stay clear.
+Note that ``solve_time`` reads 50,000 in both cases, because it halves the
+count, so only the flag tells the two frames apart.
+
 Configuration and status handshake
 ----------------------------------
 
@@ -161,10 +199,13 @@ acknowledge. No multi-bit value crosses while it can change.
 
 The core starts an exchange when its reset ends, at each accepted
 ``tgt_first``, and whenever its status differs from the status it last sent.
-If one is already running, the new one follows it. ``STEPS``,
-``DISP_SCALE`` and ``PHASE_SCALE`` are taken from the latest copy at the start
-of each solve, so no solve sees a mix. ``EIG_LOAD`` is taken only from the
-exchange that a frame's ``tgt_first`` started.
+The status compared is ``busy``, ``eig_valid``, ``err_restart``,
+``err_no_eig``, ``err_overrun`` and ``frame_count``, so a change of any one of
+them alone starts an exchange. ``solve_time`` changes only on the edges on
+which ``frame_count`` does. If an exchange is already running, the new one
+follows it. ``STEPS``, ``DISP_SCALE`` and ``PHASE_SCALE`` are taken from the
+latest copy at the start of each solve, so no solve sees a mix. ``EIG_LOAD``
+is taken only from the exchange that a frame's ``tgt_first`` started.
 
 The ring's status word is therefore the core's status as of the last exchange,
 refreshed within about 100 ``clk`` cycles of any change, and ``err_ring`` live.
@@ -180,22 +221,24 @@ synchronizer, so the logic leaves reset two edges of its own clock after the
 reset input rises.
 
 A core reset alone abandons any open frame, solve and output, clears
-``eig_valid``, the core's error flags, ``frame_count`` and ``solve_time``,
-and starts an exchange when it ends, so it fetches the ring's current
-configuration. ``tgt_ready``, ``phs_valid`` and ``phs_first`` fall as soon
-as ``rst_n`` falls and stay low until the core is out of reset.
-``phs_data`` is not reset and holds its last value. The output frame that
-was cut is not resumed, and the next output frame starts with
-``phs_first``.
+``eig_valid``, the core's error flags (``err_restart``, ``err_no_eig`` and
+``err_overrun``), ``frame_count`` and ``solve_time``, and starts an exchange
+when it ends, so it fetches the ring's current configuration. ``tgt_ready``,
+``phs_valid`` and ``phs_first`` fall as soon as ``rst_n`` falls and stay low
+until the core is out of reset. ``phs_data`` is not reset and holds its last
+value. The output frame that was cut is not resumed, and the next output frame
+starts with ``phs_first``.
 
 A ring reset alone returns the configuration to its defaults, clears
-``err_ring`` and clears the ring's copy of the core status. ``ring_out`` falls
-at once. The core sees the ring leave reset through a synchronizer and starts
-an exchange, so the status word is right again within about 100 ``clk``
-cycles and the core's latest copy holds the defaults. A running solve finishes
-with the copy it took. An exchange cut by either reset is started again by
-the core. A ring frame that a ring reset cuts is dropped without setting
-``err_ring``, because the reset clears the frame count and the flag.
+``err_ring`` and clears the ring's copy of the core status, ``err_overrun``
+included. The core's flags are unchanged, and the next exchange brings them
+back to the ring. ``ring_out`` falls at once. The core sees the ring leave
+reset through a synchronizer and starts an exchange, so the status word is
+right again within about 100 ``clk`` cycles and the core's latest copy holds
+the defaults. A running solve finishes with the copy it took. An exchange cut
+by either reset is started again by the core. A ring frame that a ring reset
+cuts is dropped without setting ``err_ring``, because the reset clears the
+frame count and the flag.
 
 No port takes a transfer while the logic behind it is in reset, and a transfer
 attempted in the first cycle after ``rst_n`` rises is not taken.
