@@ -166,17 +166,22 @@ signoff-function:
 signoff-early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
-# Whole sign-off of the newest release, 1.4: release 1.3's layout rebuilt
-# in build/g1g1, its spare-cell pools in build/s1g1 with their hand-off
-# views, the sign-off command on the spares' configuration, then the own
-# checks on the 1.4 layout (scripts/signoff_spares.sh). make signoff-1.3
-# signs off release 1.3, the 1.1 GHz grade (scripts/signoff_1g1.sh);
+# Whole sign-off of the newest release, 1.5: release 1.3's layout rebuilt
+# in build/g1g1 and 1.4's spare-cell pools in build/s1g1, the metal-only
+# change that builds the overrun flag from those spares in build/m1g1 with
+# its hand-off views, the sign-off command on its configuration, then the
+# own checks on the 1.5 layout (scripts/signoff_metal.sh). make signoff-1.4
+# signs off release 1.4, the spare-cell pools (scripts/signoff_spares.sh);
+# make signoff-1.3 release 1.3, the 1.1 GHz grade (scripts/signoff_1g1.sh);
 # make signoff-1.2 release 1.2, the 1.0 GHz part after its ECO
 # (scripts/signoff_eco.sh); make signoff-1.1 release 1.1 alone
 # (scripts/signoff.sh). SIGNOFF_JOBS sets the sign-off command's jobs.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 signoff:
+	scripts/signoff_metal.sh $(SIGNOFF_JOBS)
+
+signoff-1.4:
 	scripts/signoff_spares.sh $(SIGNOFF_JOBS)
 
 signoff-1.3:
@@ -203,8 +208,14 @@ include flow/backend.mk
 include eco/eco.mk
 include eco/layout.mk
 
+# Release 1.5's overrun flag: patches on top of release 1.2's, in a copy
+include eco/overrun.mk
+
 # Speed grades of release 1.2's design: new layouts of the patched copy
 include flow/grade.mk
 
 # Spare-cell pools on the 1.1 GHz grade's final layout
 include flow/spares.mk
+
+# Metal-only change on the spares of 1.4: release 1.5's overrun flag
+include flow/metal.mk

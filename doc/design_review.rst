@@ -16,7 +16,11 @@ it and who also timed the grade's first layout, found DR-48 to DR-57. A
 review of release 1.4's spare-cell plan (the specification, section Spare
 cells), by a reader who had no part in it and who measured its first
 prototype, found DR-58 to DR-68, and the timing of the prototype and of
-R28 found DR-69. Each row gives the failing case, its severity, the fix that is now in the
+R28 found DR-69. A review of release 1.5's metal-only change (the
+specification, section Overrun flag in metal), by a reader who had no part
+in it and who simulated the changed cells and ran sign-off's logic and
+timing checks on its first layout, found DR-70 to DR-79, and the floorplan
+check on the change's layout found DR-80. Each row gives the failing case, its severity, the fix that is now in the
 specification, and the test or run that covers it. "Bench" names a run of the
 top-level testbench (``+test=NAME``).
 
@@ -586,3 +590,88 @@ top-level testbench (``+test=NAME``).
      - None: the path and its cells are 1.3's, and it meets. The release
        note gives both figures.
      - sign-off slack (R28)
+   * - DR-70
+     - Sign-off's configuration for 1.5 named a final DEF, GDS and views
+       that no stage wrote: the metal-only stage saves only its own
+       database and netlist.
+     - major
+     - ``make metal-handoff`` copies the stage's database to stage final
+       and writes the GDS, views, SDC, clock report, spare table and chain
+       list by the back end's own rules.
+     - whole sign-off of 1.5
+   * - DR-71
+     - The scan flush, with 1.4's spare table, counts the three stitched
+       spares as tied and asks for 35,514 flops where the chains hold
+       35,517.
+     - minor
+     - The 1.5 spare table is written from the changed database and marks
+       each used spare. A bad input (a tied spare shown as stitched) must
+       fail the flush.
+     - own checks ``m1g1_scan_flush`` and ``m1g1_scan_flush_count_case``
+   * - DR-72
+     - The first list took both SLVT NAND2 near the timer for compare
+       stages with over 400 ps of slack, and the flop pool's only XNOR2
+       for the compare, which left no XNOR2 within 60 um of the timer. The
+       plan also said that every cell stays within 35 um of the timer,
+       which is false for AOI22 and OAI22.
+     - minor
+     - SLVT cells count 15 um farther than LVT, the compare is an XOR2 of
+       the flag's QN and the sent copy's true value, and the plan states
+       what stays near the timer.
+     - change list (R30)
+   * - DR-73
+     - The first list placed the compare first, so the set gates, on the
+       path with the least slack, went to pool g08, 40 um east of the
+       flag's flop.
+     - minor
+     - The set path's gates are placed first, beside the flag's flop (f01
+       and g04).
+     - change list and timing (R30): +267.8 ps
+   * - DR-74
+     - The plan's figures for net lengths, the wire into the ring and the
+       ring path's bound (the 909 ps ``set_max_delay`` between the clocks,
+       not 10 ns), and its open goals, did not match the layout.
+     - minor
+     - The plan is corrected from R30.
+     - the plan, section Overrun flag in metal
+   * - DR-75
+     - The change list's checks of the 1.4 cells it joins were never seen
+       to fail.
+     - minor
+     - A bad input rewires ``frame_count[0]``'s D gate before the list
+       runs, and the stage must stop and save nothing.
+     - own check ``m1g1_change_list_case``
+   * - DR-76
+     - The crossing entry for the sent flag stood after the general
+       ``u_seq.status_*`` entry, which took the crossing first, so the
+       entry matched nothing and crossings failed.
+     - note
+     - The entry stands ahead of the general one.
+     - sign-off crossings
+   * - DR-77
+     - The change leaves the TIEHI of pool f01 with no load and the NOR2
+       that fed bit 34 with no load.
+     - note
+     - None: neither is an error in sign-off's structure check. The plan
+       names both.
+     - sign-off structure
+   * - DR-78
+     - The timing record gave only the paths through moved pins, not the
+       1.4 paths of the nets that gained a load.
+     - note
+     - ``make metal-timing`` also reports through every joined 1.4 driver,
+       on 1.5 and on 1.4.
+     - timing (R30): least +189.7 ps against +217.2 ps
+   * - DR-79
+     - The kit's RVT FF library leaves out an arc of XOR2 and XNOR2.
+     - note
+     - None: the change's XOR2 is LVT.
+     - sign-off corners
+   * - DR-80
+     - Both core spares went into chain 5, two flops longer than chains 0
+       to 4, and the floorplan check's balance item failed; the check also
+       left every spare out of the scan counts.
+     - minor
+     - Each spare takes a link on a chain that is the shortest of its
+       clock, and the check counts a spare whose SE is off its pool's ties.
+     - own check ``m1g1_utilization`` (scan items)

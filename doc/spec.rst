@@ -363,6 +363,18 @@ R13), which reads at most 48,000. Halving lets 16 bits hold up to 131,071
 cycles. Larger ``STEPS``, or a ``phs_ready`` that holds the output long, can
 take a frame past that, and the field then reads 0xFFFF.
 
+From release 1.5 status bit 34, ``err_overrun``, tells the host that a frame
+missed this limit (Langen-FFS interface, section Solve-time overrun). The
+patches in ``eco/overrun/`` add it on top of release 1.2's. It sets when a
+counted frame's ``E - S`` is more than 100,000 cycles, on the edge on which
+``frame_count`` counts that frame, and stays set until the core's reset. The
+solve timer already holds ``E - S`` in 17 bits, saturating at 131,071. The
+flag therefore costs one compare in the timer, the sticky flop in the
+sequencer and one more bit in the status copies on each side of the
+crossing. The compare is on the full count because the halved
+``solve_time`` reads the same for 100,000 and 100,001 cycles. A saturated
+count is over the limit, so a frame that reads 0xFFFF always sets the flag.
+
 Clocks, resets and modes
 ------------------------
 
@@ -917,3 +929,205 @@ resized, and at most 544 nets rerouted. The last counts every added net (278
 tie nets and up to 20 of repair) and the 1.3 nets that the router moves to
 reach the new pins, at most two beside each of the 123 pools. A run of the
 frozen check alone on the first prototype read 83 such nets for 121 pools.
+
+Overrun flag in metal
+---------------------
+
+Release 1.5 is release 1.4 with the overrun flag (``err_overrun``, Langen-FFS
+interface, section Solve-time overrun) built from 25 of its spare cells in
+the metal and via masks alone. Every cell, tap and filler of 1.4 stays where
+it is and keeps its master, so sign-off's frozen check holds
+``base_layers``. The change needs three registers and the logic around them:
+
+======================  ============  =====  ==========================================
+register                clock         reset  next value
+======================  ============  =====  ==========================================
+``err_overrun``         ``clk``       core   set on the count edge of a frame whose
+                                             ``E - S`` is over 100,000 cycles
+``status_err_overrun``  ``clk``       none   ``err_overrun`` on ``begin_exchange``
+``snap_err_overrun``    ``ring_clk``  ring   ``status_err_overrun`` on ``capture``
+======================  ============  =====  ==========================================
+
+The sequencer's solve timer holds ``E - S`` in ``cur_cycles`` while the
+frame's count edge is high, so the set term is that edge and
+``cur_cycles > 100,000``. With 100,000 = 0x186A0 the compare is
+``c16 c15 (c14 + c13 + c12 + c11 + c10 c9 (c8 + c7 (c6 + c5 (c4 + c3 + c2 +
+c1 + c0))))``, where ``ci`` is bit i of ``cur_cycles``. The counter stops at
+131,071, which is over the limit as well. The exchange compares the flag
+with its sent copy inside the term that says the status is unchanged, and
+the ring's bit 34 takes ``snap_err_overrun`` where it took 0.
+
+Where it joins 1.4
+~~~~~~~~~~~~~~~~~~
+
+The change list (``flow/overrun_changes.tcl``) finds every 1.4 net from a
+named register and checks the cell that it expects there, so a layout that
+differs stops the change instead of wiring it wrong
+(``tests/cases/overrun_count_gate.tcl`` shows one such stop):
+
+==========================  ===============================================================
+1.4 signal                  found as
+==========================  ===============================================================
+``ci`` and ``ni``           the output of the inverter on the QN of
+                            ``u_seq.u_solve_timer.cur_cycles[i]``, and that QN
+count edge                  B2 of the AO32 at ``u_seq.frame_count[0]``'s D, the gate that
+                            toggles the count (its B1 is the counter's QN)
+``begin_exchange``, hold    A1 and B2 of the AO32 at ``u_seq.status_err_no_eig``'s D
+status unchanged            the first AND input of the AO31 behind ``begin_exchange``
+                            whose fan-in reaches ``u_seq.status_frame_count``
+``capture``, ring hold      B1 and A1 of the AO32 at ``u_ring.snap_err_no_eig``'s D (the
+                            hold term is low in a ring reset)
+bit 34's load               the NOR2 at ``u_ring.shift[34]``'s D, with ``shift[33]``'s QN
+                            and ``ring_sel``'s inverter on its inputs
+core reset                  the net of the reset tree from ``u_rst_core.rst_out_n`` that is
+                            high in reset and nearest the flag
+==========================  ===============================================================
+
+The timer, the sent status and the ring's copies all lie at the west end of
+the north band, between x = 26 and 42 um, and the pools around them reach
+from x = 13 to 56 um. The longest new net is ``u_seq.err_overrun_n`` at
+about 80 um. The crossing from the sent flag to the ring's copy runs through
+an inverter and the AO22 in about 80 um of wire, against the 909 ps
+``set_max_delay`` that bounds every path between the two clocks. No new net
+needs a buffer at the sign-off slew, capacitance and fanout limits, and the
+1.4 nets that gain a load keep their drivers.
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+Each gate takes the free spare of its cell nearest the mean of its
+connections, with a 1.4 net met at its pin nearest the gate's other
+connections. SLVT NAND2 count 15 um farther than LVT, so that they stay for
+tight paths. The set path has the least slack, so ``set_n`` and ``flag_d``
+are placed first, beside the flag's flop, and the compare works back from
+them. An AOI22 or OAI22 with one pair on a tie serves as an AOI21 or OAI21,
+and an AO22 with B1 low as an AND2. Most stages invert, so the compare
+alternates between ``ci`` and ``ni``. On 1.4's layout the list gives
+(run R30):
+
+=============  ======  =====================================  ===========  =========
+gate           cell    function                               spare        from mean
+=============  ======  =====================================  ===========  =========
+set_n          NAND2   not (count edge and over)              f01          2.2 um
+flag_d         AOI22   (err_overrun + set) and not reset      g04          14.9 um
+low_01         NAND2   c0 + c1                                g04          14.7 um
+low_23         NAND2   c2 + c3                                g04          16.7 um
+low_03         NOR2    not (c0 + .. + c3)                     g04          1.5 um
+low_04         NAND2   c0 + .. + c4                           g04 (SLVT)   4.6 um
+above_6        AOI22   not (c6 + c5 low_04)                   g06          24.6 um
+above_8        OAI22   c8 + c7 (c6 + c5 low_04)               g04          13.3 um
+both_910       NOR2    c9 c10                                 f01          0.6 um
+above_10       NAND2   not (c10 c9 above_8)                   g01          25.8 um
+any_1314       NAND2   c13 + c14                              g06          24.4 um
+any_1112       NAND2   c11 + c12                              g06          26.6 um
+none_1114      NOR2    not (c11 + .. + c14)                   g06          0.9 um
+not_1516       NAND2   not (c15 c16)                          g01          33.3 um
+over           AOI22   cur_cycles > 100,000                   g01          18.1 um
+sent_d         OAI22   begin_exchange ? err_overrun : held    g01          28.3 um
+sent_true      INV     status_err_overrun                     g04          11.7 um
+same           XOR2    err_overrun = status_err_overrun       g04          5.2 um
+unchanged      AO22    unchanged term and same                g04          9.6 um
+snap_true      INV     snap_err_overrun                       g04          12.2 um
+snap_d         AO22    capture ? sent : (hold and snap)       g01          24.1 um
+bit34          OAI22   ring_sel ? shift[33] : snap            g06          30.1 um
+=============  ======  =====================================  ===========  =========
+
+``same`` is an XOR2 of the flag's QN and the sent copy's true value, which
+is the XNOR of the two flags, so the flop pool's single XNOR2 stays free.
+The three registers are flops 2, 3 and 0 of pool f01 (SDFHx1, RVT), within
+5 um of the timer's flops and 10 to 15 um of the sent status and the ring's
+copies.
+
+The change uses most of g04 and f01 and part of g06 and g01. Around the
+timer it leaves the SLVT NAND2 of g06 and g01, the NOR2 and XOR2 of g01 and
+every buffer and inverter within 35 um, and f01's fourth flop and XNOR2.
+The nearest free AOI22 and OAI22 are then in g02, about 40 um from the
+timer, so a later change there would take its AND-OR gates from beyond the
+gate radius.
+
+Timing
+~~~~~~
+
+Section Spare cells budgets about 30 ps for a gate and 0.88 ps per um of
+leg at SS. Each new path, with the slack of the 1.4 signal that it joins
+(1.4's final database, the back end's own extraction, 909 ps), the cells and
+legs that it adds, the estimate, and the slack after the change (R30):
+
+=================================  =========  ==================  ============  =========
+path                               1.4        added               estimate      R30
+=================================  =========  ==================  ============  =========
+count edge to ``err_overrun``      +272.2 ps  2 gates, 34 um      +182 ps       +267.8 ps
+``cur_cycles`` to ``err_overrun``  new        10 gates, 148 um    +394 ps       +403.0 ps
+status unchanged to sent status    +292.6 ps  AO22, 31 um         +236 ps       +246.8 ps
+the flags to the compare           new        INV, XOR2, 16 um    over +236 ps  +447.1 ps
+``err_overrun`` to its sent copy   new        OAI22, 63 um        +739 ps       +634.5 ps
+sent copy to the ring              909 ps     INV, AO22, 62 um    +709 ps       +617.6 ps
+=================================  =========  ==================  ============  =========
+
+A new path's estimate is 909 ps less about 25 ps of setup, 60 ps of
+clock-to-output and the added cells and legs. A joined path's estimate
+takes the 1.4 slack less the added cells and legs, and leaves out the
+1.4 gate that the new path no longer passes, so it errs low. The flags
+reach ``same`` within about 130 ps, long before the unchanged term's own
+inputs, so the compare is bounded by the unchanged term's row. The 1.4
+paths of the nets that gained a load lose up to 28 ps, the least slack
+among them being ``cur_cycles[2]`` to ``cur_cycles[1]`` at +189.7 ps (1.4:
++217.2 ps). Hold at FF is at least +24.4 ps on every path through a moved
+pin or a used spare, the least on the new scan link into
+``status_err_overrun``. The same pins had at least +23.0 ps in 1.4. The block's worst setup at SS (+25.4 ps) and hold
+at FF (+4.9 ps) in the back end's timing are 1.4's paths, and do not move.
+
+Clocks, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer runs on the ungated ``clk``, so ``err_overrun`` and
+``status_err_overrun`` join ``clock_tap_net_channel0_north``, the leaf of
+the timer's own flops, and ``snap_err_overrun`` joins
+``clknet_leaf_2_ring_clk``, the leaf of the ring flop nearest it. Each
+takes the leaf of the nearest flop of its own unit. A clock pin adds about
+1 fF to a leaf, which R26 measured as 0.5 ps of skew for every spare flop at
+once.
+
+Every register resets through its D logic as its neighbours do:
+``err_overrun`` through ``flag_d`` with the core reset, ``snap_err_overrun``
+through the ring's hold term, which is low in a ring reset while
+``capture`` is low too, and ``status_err_overrun`` not at all, as the other
+sent flags.
+
+Each flop is stitched into a chain of its own clock, between two flops of
+the same leaf whose link it lengthens least. SI takes the first flop's QN
+net, the second flop's SI takes the spare's QN, and SE takes the
+scan-enable net of the nearest flop. A clock's chains must stay within one
+flop of each other, so each spare takes a link on a chain that is now the
+shortest of its clock. ``err_overrun`` goes into chain 5 between
+``next_cycles[11]`` and ``next_cycles[13]``, ``status_err_overrun`` into
+chain 6 between ``solve_time[2]`` and ``cur_cycles[6]``, and
+``snap_err_overrun`` into chain 8 between ``copy_phase_scale[7]`` and
+``snap_solve_time[6]``. Chains 5 and 6 grow from 4,419 to 4,420 flops, as
+long as chain 7, and chain 8 from 161 to 162 (and its polarity turns). The
+scan flush counts the three stitched spares. ``scripts/scan_chains.py`` traces the chains in the
+final netlist, writes the hand-off's chain list, and compares it with 1.3's
+with each stitched spare after the flop whose QN its SI took. In shift mode
+the new links have at least +24.4 ps of hold at FF.
+
+The change and its goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is 96 pin moves on 31 cells (the 25 spares and six 1.4 cells),
+with 68 nets touched, 25 of them new. The new nets carry their registers'
+names (``u_seq.err_overrun_n``, ``u_seq.status_err_overrun_n``,
+``u_ring.snap_err_overrun_n``), so that the crossing list can name the sent
+flag, and the logic's nets begin with ``u_seq.overrun_`` or
+``u_ring.overrun_``. The moved 1.4 pins are the two loads of the unchanged
+term, the D of ``u_ring.shift[34]`` and the SI of the three flops after the
+stitched spares. The NOR2 that fed bit 34 keeps its inputs and drives
+nothing, and the TIEHI of f01 is left with no load.
+
+The frozen check starts from 1.4's final database and keeps ports, pins,
+pin order, outline, placement and ``base_layers``. The router reroutes the
+touched nets between M2 and M7, and its vias onto the cells' pins count on
+M1, so ``layers`` holds M8, M9, V7 and V8. The goals were set from this plan
+before the first whole sign-off run: no cell added, removed, moved or
+resized, and at most 80 nets rerouted, the 68 touched nets and up to 12 1.4
+nets that the router moves beside them. A frozen check alone on the first
+version of the list read 71 for 68 touched nets.

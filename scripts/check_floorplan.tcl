@@ -343,14 +343,17 @@ check supplies [expr {![llength $open_supplies]}] \
     [expr {[llength $open_supplies] ? "[llength $open_supplies] open, such as [lrange $open_supplies 0 4]" : "every cell on VDD and VSS"}]
 
 # Scan flops. Spare flops (spare_*) stay off the chains with their scan
-# pins tied until a change stitches one in; the pool check holds them.
+# pins tied until a change stitches one in; the pool check holds them. A
+# spare whose SE is no longer on a tie of its pool is a scan flop.
 set scan_flops {}
 set spare_flops 0
 foreach inst $cells {
     if {[$inst findITerm SI] eq "NULL"} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    set scan_enable [[$inst findITerm SE] getNet]
+    if {[string match spare_* [$inst getName]] &&
+        ($scan_enable eq "NULL" || [string match spare_* [$scan_enable getName]])} {
         incr spare_flops
     } else {
         dict set scan_flops [$inst getName] 1

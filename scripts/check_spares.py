@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare-cell pools of a final layout against their plan."""
+"""Spare-cell pools of a final layout against their plan, and against the
+record of a metal-only change when --changes names one."""
 
 import collections
 import fnmatch
@@ -9,8 +10,10 @@ import sys
 
 import numpy as np
 
-USAGE = "usage: check_spares.py PLAN.json EDITS.tcl FINAL.def LEF..."
+USAGE = "usage: check_spares.py [--changes RECORD] PLAN.json EDITS.tcl FINAL.def LEF..."
 ITEMS = ("pools", "ties", "outputs", "distance", "placement")
+CHANGE = re.compile(r"(\S+)/(\S+) (\S+) -> (\S+)")
+REROUTE = re.compile(r"routed again after DRT-1231: (\S+)")
 SUPPLY_PINS = {"VDD", "VSS"}
 EXAMPLES = 4
 
@@ -115,6 +118,32 @@ def read_edits(path):
     return edits
 
 
+def read_record(path):
+    """Pins that a metal-only change moved: (instance, pin) to (old, new)."""
+    changes = {}
+    rerouted = []
+    try:
+        with open(path) as text:
+            for number, line in enumerate(text, 1):
+                stripped = line.strip()
+                change = CHANGE.fullmatch(stripped)
+                reroute = REROUTE.fullmatch(stripped)
+                if change:
+                    name, pin, old, new = change.groups()
+                    if (name, pin) in changes:
+                        raise Unreadable(f"{path}:{number}: {name}/{pin} changed twice")
+                    changes[(name, pin)] = (old, new)
+                elif reroute:
+                    rerouted.append(reroute.group(1))
+                else:
+                    raise Unreadable(f"{path}:{number}: unparsed line: {stripped}")
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    if not changes:
+        raise Unreadable(f"{path} records no change")
+    return {"pins": changes, "rerouted": rerouted}
+
+
 def read_lefs(paths):
     masters = {}
     for path in paths:
@@ -152,7 +181,7 @@ def read_lefs(paths):
     return masters
 
 
-def read_layout(path, prefix):
+def read_layout(path, prefix, kept=frozenset()):
     layout = {"dbu": None, "rows": [], "components": [], "pins": {}, "nets": {}, "net_count": 0}
     components = layout["components"]
     counts = {}
@@ -165,7 +194,7 @@ def read_layout(path, prefix):
 
     def keep(net):
         name, pins = net
-        if name.startswith(prefix) or any(cell.startswith(prefix) for cell, _ in pins):
+        if name.startswith(prefix) or any(cell.startswith(prefix) or cell in kept for cell, _ in pins):
             if name in layout["nets"]:
                 raise Unreadable(f"{path}: net {name} twice")
             layout["nets"][name] = pins
@@ -393,20 +422,31 @@ def pins_of(masters, master, direction):
                   if way == direction and pin not in SUPPLY_PINS)
 
 
-def check_ties(plan, edits, masters, cells, nets):
-    problems = []
+def nets_of_pins(nets):
     on_nets = collections.defaultdict(list)
     for net, pins in nets.items():
         for cell, pin in pins:
             on_nets[(cell, pin)].append(net)
+    return on_nets
+
+
+def tie_drivers(cells, nets):
+    """Each net that holds a tie cell, with the tie cells on it."""
+    return {net: [(cell, pin) for cell, pin in pins if cells.get(cell, {}).get("role") == "tie"]
+            for net, pins in nets.items()
+            if any(cells.get(cell, {}).get("role") == "tie" for cell, pin in pins)}
+
+
+def check_ties(plan, edits, masters, cells, nets, moved=frozenset()):
+    """Pins that a metal-only change moved (moved) are left to check_changes."""
+    problems = []
+    on_nets = nets_of_pins(nets)
 
     # Tie nets and their contents
     tie_nets = {}
     loads_most = 0
-    for net, pins in sorted(nets.items()):
-        drivers = [(cell, pin) for cell, pin in pins if cells.get(cell, {}).get("role") == "tie"]
-        if not drivers:
-            continue
+    for net, drivers in sorted(tie_drivers(cells, nets).items()):
+        pins = nets[net]
         if len(drivers) > 1:
             problems.append(f"net {net} holds {len(drivers)} tie cells")
             continue
@@ -447,6 +487,8 @@ def check_ties(plan, edits, masters, cells, nets):
         if not pins:
             problems.append(f"{name} ({cell['master']}) has no input pins in the LEFs")
         for pin in pins:
+            if (name, pin) in moved:
+                continue
             inputs += 1
             found = on_nets.get((name, pin), [])
             if len(found) != 1:
@@ -465,7 +507,7 @@ def check_ties(plan, edits, masters, cells, nets):
 
     # The nets that the edits name
     for name, pin, net in edits["pins"]:
-        if net not in on_nets.get((name, pin), []):
+        if (name, pin) not in moved and net not in on_nets.get((name, pin), []):
             problems.append(f"edits put {name} {pin} on {net}, the layout does not")
     for name, (master, pool, net) in edits["ties"].items():
         if name in cells and tie_nets.get(net) != name:
@@ -477,7 +519,7 @@ def check_ties(plan, edits, masters, cells, nets):
     return problems, detail
 
 
-def check_outputs(masters, cells, nets):
+def check_outputs(masters, cells, nets, moved=frozenset()):
     connected = {(cell, pin): net for net, pins in nets.items() for cell, pin in pins}
     problems = []
     outputs = 0
@@ -488,11 +530,60 @@ def check_outputs(masters, cells, nets):
         if not pins:
             problems.append(f"{name} ({cell['master']}) has no output pins in the LEFs")
         for pin in pins:
+            if (name, pin) in moved:
+                continue
             outputs += 1
             if (name, pin) in connected:
                 problems.append(f"{name} {pin} is on net {connected[(name, pin)]}")
     detail = f"{outputs} output pins of spare cells, none on a net"
     return problems, detail
+
+
+def check_changes(record, edits, masters, layout, cells):
+    """Each pin that the change record names is on its recorded net, and a
+    spare's pin left the net that the edits gave it. A pin may move onto a
+    tie net only where the record names that tie (a constant, held to the
+    tie rules by check_ties); one recorded on a signal net is on no tie."""
+    problems = []
+    on_nets = nets_of_pins(layout["nets"])
+    ties = tie_drivers(cells, layout["nets"])
+    placed = {name: master for name, master, x, y, orient in layout["components"]}
+    edit_nets = {(name, pin): net for name, pin, net in edits["pins"]}
+    used = collections.defaultdict(list)
+    others = set()
+    constants = 0
+    for (name, pin), (old, new) in sorted(record["pins"].items()):
+        if name not in placed:
+            problems.append(f"the record changes {name}/{pin}, and the layout has no {name}")
+            continue
+        if pin not in masters[placed[name]]["pins"] or pin in SUPPLY_PINS:
+            problems.append(f"the record changes {name}/{pin}, and {placed[name]} has no such signal pin")
+            continue
+        found = on_nets.get((name, pin), [])
+        if new == "-" and found:
+            problems.append(f"{name} {pin} is on {' '.join(found)}, and the record leaves it open")
+        elif new != "-" and found != [new]:
+            tied = [net for net in found if net in ties]
+            text = ", a tie net," if tied else ""
+            problems.append(f"{name} {pin} is on {' '.join(found) or 'no net'}{text} and the record puts it on {new}")
+        constants += new in ties
+        cell = cells.get(name)
+        if cell is None or cell["role"] != "spare":
+            others.add(name)
+            continue
+        used[name].append(pin)
+        start = edit_nets.get((name, pin), "-")
+        if old != start:
+            problems.append(f"the record takes {name} {pin} off {old}, and the edits put it on {start}")
+
+    spares = sum(cell["role"] == "spare" for cell in cells.values())
+    table = [f"  {name} ({cells[name]['master']}): "
+             + ", ".join(f"{pin}={record['pins'][(name, pin)][1]}" for pin in pins)
+             for name, pins in sorted(used.items())]
+    detail = (f"{len(record['pins'])} pins on {len(used)} used spares and {len(others)} other cells, "
+              f"each on its recorded net, {constants} of them on a tie as the record names; "
+              f"{spares - len(used)} of {spares} spares unused, {len(record['rerouted'])} nets routed again")
+    return problems, detail, table
 
 
 def nearest(points, targets):
@@ -639,10 +730,19 @@ def check_placement(layout, cells, roles, boxes):
 
 
 def main():
-    if len(sys.argv) < 5:
+    arguments = sys.argv[1:]
+    record_path = None
+    if arguments[:1] == ["--changes"]:
+        if len(arguments) < 2:
+            print(USAGE)
+            sys.exit(2)
+        record_path = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 4:
         print(USAGE)
         sys.exit(2)
-    plan_path, edits_path, def_path = sys.argv[1:4]
+    plan_path, edits_path, def_path = arguments[:3]
+    items = ITEMS + ("changes",) if record_path else ITEMS
     failed = 0
 
     def report(name, problems, detail):
@@ -657,12 +757,14 @@ def main():
     try:
         plan = read_plan(plan_path)
         edits = read_edits(edits_path)
-        masters = read_lefs(sys.argv[4:])
-        layout = read_layout(def_path, plan["prefix"])
+        masters = read_lefs(arguments[3:])
+        record = read_record(record_path) if record_path else None
+        kept = frozenset(name for name, pin in record["pins"]) if record else frozenset()
+        layout = read_layout(def_path, plan["prefix"], kept)
         cells, roles, boxes = classify(layout, masters, plan)
     except Unreadable as error:
         report("inputs", [str(error)], "")
-        for name in ITEMS:
+        for name in items:
             report(name, ["not checked, the inputs did not read"], "")
         print(f"check_spares: {failed} failed")
         sys.exit(1)
@@ -671,12 +773,17 @@ def main():
 
     # Items
     report("pools", *check_pools(plan, edits, masters, cells))
-    report("ties", *check_ties(plan, edits, masters, cells, layout["nets"]))
-    report("outputs", *check_outputs(masters, cells, layout["nets"]))
+    moved = frozenset(record["pins"]) if record else frozenset()
+    report("ties", *check_ties(plan, edits, masters, cells, layout["nets"], moved))
+    report("outputs", *check_outputs(masters, cells, layout["nets"], moved))
     problems, detail, table = check_distance(plan, edits, layout, cells, roles, boxes)
     report("distance", problems, detail)
     print("\n".join(table))
     report("placement", *check_placement(layout, cells, roles, boxes))
+    if record:
+        problems, detail, table = check_changes(record, edits, masters, layout, cells)
+        report("changes", problems, detail)
+        print("\n".join(table))
 
     if failed:
         print(f"check_spares: {failed} failed")
