@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the continuous-integration steps in four groups side by side, keeps
+# Runs the continuous-integration steps in five groups side by side, keeps
 # going after a failure, and ends with one count line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -22,6 +22,9 @@ eco_names=("ECO: patches applied to a copy" "ECO: model tests" "ECO: unit benche
 steps+=("${eco_names[@]}")
 grade_names=("grade 1g1: synthesis" "grade 1g1: constraints and limits against the part's")
 steps+=("${grade_names[@]}")
+overrun_names=("overrun flag: patches applied to a copy" "overrun flag: model tests"
+               "overrun flag: bench on bad inputs" "overrun flag: sign-off function checks")
+steps+=("${overrun_names[@]}")
 
 # The placed design, as the Makefile names it. The steps that read it get it
 # with make -o, so that none of them walks the flow's stamps while another
@@ -29,16 +32,20 @@ steps+=("${grade_names[@]}")
 placed=build/flow/detail_place.def
 
 # Core shares. The flow's tools run 8 threads, and the flow and the checks
-# after it stay unpinned, since they make the longest chain. The sign-off
-# command takes every core that it may use, and the bench builds run make
-# with up to 8 jobs, so the function checks and the benches share the cores
-# that the flow leaves.
+# after it stay unpinned. The sign-off command takes every core that it may
+# use, and the bench builds run make with up to 8 jobs, so the function
+# checks and the benches share the cores that the flow leaves. The overrun
+# flag's copy takes the flow's cores instead: the flow and its checks leave
+# them after about five minutes, while the side cores stay busy to the end
+# with release 1.2's copy, whose unit benches are the longest step.
 flow_threads=8
 mapfile -t cpus < <(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)), sep="\n")')
 side_cores=()
+flow_cores=()
 if [ "${#cpus[@]}" -ge $((flow_threads + 4)) ]; then
     spare=$(IFS=,; echo "${cpus[*]:flow_threads}")
     side_cores=(taskset -c "$spare")
+    flow_cores=(taskset -c "$(IFS=,; echo "${cpus[*]:0:flow_threads}")")
 fi
 
 slug() {
@@ -117,6 +124,28 @@ eco_checks() {
     wait
 }
 
+# Release 1.5's overrun flag on its own copy (patches of release 1.2 and
+# then eco/overrun/), with the copy's design description at the grade,
+# which its function checks read. Of the copy's unit benches only the
+# flag's bad inputs run here: the others are release 1.2's, run above on
+# its copy, and make signoff runs the top-level ones on this copy.
+overrun_src=build/m1g1/src/design.json
+overrun_checks() {
+    if ! step "${overrun_names[0]}" make overrun-src build/m1g1/design.json; then
+        local name
+        for name in "${overrun_names[@]:1}"; do
+            step "$name" refuse "the patches did not apply"
+        done
+        return 1
+    fi
+    {
+        step "${overrun_names[1]}" "${flow_cores[@]}" python3 build/m1g1/src/model/test_model.py
+        step "${overrun_names[2]}" "${flow_cores[@]}" bash build/m1g1/src/tests/units/run_overrun_cases.sh
+    } &
+    step "${overrun_names[3]}" "${flow_cores[@]}" make -o "$overrun_src" overrun-signoff-function &
+    wait
+}
+
 # Flow, then the checks on the placed design side by side
 flow_chain() {
     local reason=""
@@ -142,6 +171,7 @@ benches &
 function_checks &
 flow_chain &
 eco_checks &
+overrun_checks &
 wait
 echo "== all groups ended in $((SECONDS - start)) s"
 
