@@ -27,6 +27,20 @@ langen_ffs_1g1,setup_slack_ns,0.031623
 langen_ffs_1g1,synth_cells,133192
 langen_ffs_1g1,timed_endpoints,147720
 langen_ffs_1g1,wire_length_um,1.09502e+06
+langen_ffs_1g1_eco2,bench_solve_cycles,84655
+langen_ffs_1g1_eco2,cell_area_um2,24827.5
+langen_ffs_1g1_eco2,core_area_um2,101506
+langen_ffs_1g1_eco2,die_area_um2,103231
+langen_ffs_1g1_eco2,excepted_endpoints,359
+langen_ffs_1g1_eco2,exceptions,17
+langen_ffs_1g1_eco2,hold_slack_ns,0.007188
+langen_ffs_1g1_eco2,max_delays_ns,0.909
+langen_ffs_1g1_eco2,period_ns,0.909
+langen_ffs_1g1_eco2,power_mw,204.171
+langen_ffs_1g1_eco2,setup_slack_ns,0.031623
+langen_ffs_1g1_eco2,synth_cells,134266
+langen_ffs_1g1_eco2,timed_endpoints,147732
+langen_ffs_1g1_eco2,wire_length_um,1.0969e+06
 langen_ffs_1g1_spares,bench_solve_cycles,84655
 langen_ffs_1g1_spares,cell_area_um2,24827.5
 langen_ffs_1g1_spares,core_area_um2,101506
