@@ -8,6 +8,30 @@ signals and grid on M1 to M7, and the chip's M8 and M9 grid and wires run over
 it. This page gives what chip integration needs to place, feed, clock and time
 the block. The port protocols are in the Langen-FFS interface.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with status bit 34, ``err_overrun``, built from
+25 of its spare cells by a metal-only change (the Langen-FFS specification,
+section Overrun flag in metal). Every cell, tap and filler, the outline,
+the ports and the pins are 1.4's, so the block drops in where 1.4 stands,
+and the notes below hold for it. Only the masks M1 to M7 and V1 to V6
+change: the base layers, M8, M9, V7 and V8 are 1.4's (sign-off's frozen
+check, R31). On M1 only the landing pads of new V1 vias on cell pins
+change.
+
+``make metal-handoff`` writes the views into ``build/m1g1/backend/handoff/``
+with 1.4's names. The spare table gains a column ``used`` (25 spares are
+used), and ``make metal-checks`` writes the scan chain list
+``langen_ffs.scan_chains.txt``, traced from the final netlist, in which
+chains 5 and 6 hold 4,420 flops and chain 8 162. A chip-level test program
+must take the new chain lengths and chain 8's turned polarity. The
+abstract, pin table and hand-off SDCs equal 1.4's byte for byte (R30's
+build). The
+timing models have 1.4's pins and arcs, with values that move where the
+rerouted nets touch a path. The clock report counts the three new flops,
+and ``ring_clk``'s insertion is about 1.3 ps later than 1.4's.
+
 Release 1.4
 -----------
 
@@ -57,9 +81,12 @@ alone, on the spares. It goes like this:
    wires, since the new wires can be up to 35 um long at each end.
 
 The masks that change are those of the wires and vias that the touched
-nets use: the router works on M2 to M7, so V1 to V6 and M2 to M7. The
-active, gate, implant and threshold layers, the contacts, M1 and the cells'
-own shapes stay, since every cell stays where it is.
+nets use: the router works on M2 to M7, so V1 to V6 and M2 to M7, and M1
+for the landing pads of the new V1 vias on cell pins (release 1.5's frozen
+check counted them as M1 changes). The active, gate, implant and threshold
+layers, the contacts and the cells' own shapes stay, since every cell stays
+where it is. Release 1.5 went this way (``make metal-handoff``), with its
+change list in ``flow/overrun_changes.tcl``.
 
 Release 1.3
 -----------

@@ -1,3 +1,158 @@
+Langen-FFS release 1.5
+======================
+
+Release 1.5 is release 1.4 with a functional change made in the metal and
+via masks alone. Status bit 34 becomes ``err_overrun``, which sets when a
+counted frame took more than 100,000 cycles from its last target beat to
+its last phase beat (Langen-FFS interface, section Solve-time overrun). The
+flag and the logic around it are built from 25 of 1.4's spare cells. Every
+cell, tap and filler of 1.4 is where it was, with its master, and the
+ports, pins and outline are 1.4's. The Langen-FFS specification, section
+Overrun flag in metal, gives the plan gate by gate.
+
+Release 1.5 is commit ``1eda806`` with this note. Its flow, settings and
+layout are those of commit ``9f9556b``, and the commit after it adds the
+release's figures in ``runs/signoff.csv`` and run records.
+
+Release 1.5 is not yet signed off as a release. Every sign-off check passed
+on its layout, run by groups in two runs (R31), and the record run wrote
+its figures (R32). The first whole ``make signoff`` from a clean clone
+rebuilt 1.3, 1.4 and 1.5 byte for byte and passed all twelve own checks,
+but the sign-off command refused ``--record`` together with ``--release``
+(R32). The release run from a clean clone of ``1eda806``
+(``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8 make signoff``, R33) stopped while
+rebuilding 1.3 because the build disk was full, and its second start had
+not ended when this note was written. Until a release run ends SIGNOFF
+PASS, release 1.4 is the newest signed-off release.
+
+``make signoff`` rebuilds release 1.3's layout in ``build/g1g1`` and 1.4's
+in ``build/s1g1``, and the own check ``m1g1_base_as_released`` compares
+their final DEFs with R24's and R29's (sha256 ``afef7529...`` and
+``ffd2ef1e...``). It then synthesizes the patched copy (``make
+overrun-synth``), applies the change list to 1.4's final database (``make
+metal-handoff``), writes the hand-off views, runs ``signoff run
+signoff/langen_ffs_1g1_eco2.toml`` and then every own check.
+
+The change
+----------
+
+The RTL change is three registers: the flag in the sequencer, its sent copy
+that the status exchange compares and holds, and the ring's copy, which
+status bit 34 shows. The patches in ``eco/overrun/`` add them to release
+1.2's patched RTL, with the model's flag and the bench's run
+``+test=overrun``. The metal change is 96 pin moves on 31 cells, the 25
+spares and six 1.4 cells, with 68 nets touched, 25 of them new
+(``flow/overrun_changes.tcl``, R30). The spares used, by pool and kind:
+
+=====  ===========================================================  =====
+pool   spares used                                                  cells
+=====  ===========================================================  =====
+f01    three SDFHx1 (the three registers), NAND2x1, NOR2x1          5
+g04    AOI22x1, OAI22x1, AO22x1, XOR2x1, two NAND2x1, NOR2x1,       10
+       two INVx1, and a NAND2x1 in SLVT
+g06    AOI22x1, OAI22x1, two NAND2x1, NOR2x1                        5
+g01    AOI22x1, OAI22x1, AO22x1, two NAND2x1                        5
+=====  ===========================================================  =====
+
+The flag's and the sent copy's flops join ``clock_tap_net_channel0_north``,
+the leaf of the solve timer's flops, and the ring's copy
+``clknet_leaf_2_ring_clk``. They are stitched into scan chains 5, 6 and 8,
+which grow to 4,420, 4,420 and 162 flops. The hand-off's chain list
+(``langen_ffs.scan_chains.txt``) is traced from the final netlist, and the
+spare table marks the used spares.
+
+The masks that change
+---------------------
+
+The router rerouted the touched nets between M2 and M7, and its vias land
+on the cells' M1 pins. The frozen check found no change on M8, M9, V7 or
+V8, and ``base_layers`` found every cell, tap and filler in place. The
+masks that change are therefore M1 to M7 and V1 to V6, and the base layers
+(wells, diffusion, poly and contacts), M8, M9, V7 and V8 stay as 1.4's. M1
+changes only by the landing pads of the new V1 vias on cell pins.
+
+Figures against 1.4
+-------------------
+
+Sign-off's figures (1.4 from R28, 1.5 from R31):
+
+==============================  ===========================  ===========================
+figure                          1.4 (R28)                    1.5 (R31)
+==============================  ===========================  ===========================
+setup func, SS / TT / FF        +31.6 / +188.3 / +238.5 ps   +31.6 / +189.7 / +238.7 ps
+setup shift, SS / TT / FF       +637.5 / +729.4 / +779.5 ps  +624.1 / +720.5 / +771.6 ps
+hold, both modes, SS / TT / FF  +30.3 / +16.0 / +7.0 ps      +30.3 / +17.4 / +7.2 ps
+clock skew (sign-off)           30.5 ps                      30.5 ps
+registers                       35,520                       35,523
+cells                           146,310                      146,310
+utilization after layout        52.46%                       52.46%
+power on the workload, TT       204.2 mW                     204.2 mW
+IR drop, VDD / VSS              0.43% / 0.42%                0.43% / 0.42%
+wire length                     1,095,929 um                 1,096,900 um
+DRC, judged rules               0                            0
+==============================  ===========================  ===========================
+
+The worst setup and hold paths of the functional mode are 1.4's. The shift
+mode's worst setup is now the new crossing from ``status_err_overrun`` to
+the ring's copy, which the 909 ps ``set_max_delay`` between the clocks
+bounds. The new paths' own slack is at least +246.8 ps at SS, and the 1.4
+paths of the nets that gained a load keep at least +189.7 ps (R30).
+
+The own clock report counts the three used flops: ``clk`` 35,358 flops and
+20 macros, insertion 223.6 to 265.5 ps at SS and 148.1 to 175.9 ps at FF,
+skew 41.9 and 27.9 ps, as 1.4; ``ring_clk`` 165 flops, insertion 66.3 to
+68.6 ps at SS and 39.6 to 42.1 ps at FF (1.4: 65.1 to 67.3 and 39.0 to
+41.6), skew 2.3 and 2.5 ps. The ring's leaf, rerouted with its new load,
+arrives about 1.3 ps later. Hold buffers stay at 0.64% of the cell area and
+SLVT at 4.1% of the cells. The scan flush passed through the 9 chains and
+35,517 flops, which count the three stitched spares.
+
+The frozen figures
+------------------
+
+The frozen check starts from 1.4's final DEF and keeps ports, pins, pin
+order, outline, placement and ``base_layers``, with ``layers`` holding M8,
+M9, V7 and V8. Every item read 0 changes (R31). The goals were set from the
+plan before the first whole sign-off run:
+
+==============  =====  =====
+figure          R31    goal
+==============  =====  =====
+cells added     0      0
+cells removed   0      0
+cells moved     0      0
+cells resized   0      0
+nets rerouted   71     80
+==============  =====  =====
+
+The 71 rerouted nets are the 68 that the change touched and three 1.4 nets
+that the router moved beside them.
+
+Known limits
+------------
+
+* The change takes most spares near the solve timer. The nearest free
+  AOI22 and OAI22 are then about 40 um away, beyond the gate radius, and
+  pool f01's one XNOR2 and fourth flop are left.
+* The mutants that sign-off drew for this release include none of the
+  flag's lines. The bench's 13 bad inputs for the flag
+  (``tests/units/run_overrun_cases.sh``) stand for them, and taking the
+  flag out of the exchange's compare changes nothing that a bench can see,
+  since the flag changes only with ``frame_count`` or in a core reset.
+* ``+test=overrun`` takes the place of ``+test=rewrite`` among the bench's
+  twelve runs, and runs the rewrite checks first.
+* The bench does not time an overrunning frame whose count edge falls
+  inside a core reset.
+* The stage's retry on a pin without access has still never run.
+* ``make signoff-1.4``, ``make signoff-1.3``, ``make signoff-1.2`` and ``make
+  signoff-1.1`` were not run again. Their scripts, configurations and
+  stage rules are unchanged, and R32's clean clone rebuilt 1.3's and 1.4's
+  final DEFs as in R24 and R29.
+* The release run with the release bars from a clean checkout (R33) has
+  not ended SIGNOFF PASS yet; R31's runs by groups and R32's record are
+  the sign-off figures above.
+* The limits of release 1.4 hold as written below.
+
 Langen-FFS release 1.4
 ======================
 

@@ -52,6 +52,13 @@ R28    a94e1eb     1.4 record run,   +31.6 s   0         +7.0 s             0   
                    pass
 R29    7ad2b84     1.4 release       +31.6 s   0         +7.0 s             0        146,310  24,827
                    sign-off, pass
+R30    d109679     1.5 metal-only    +25.4 x   0         +4.9 x                      146,310  24,827
+                   change, probes
+R31    c032918     1.5 sign-off by   +31.6 s   0         +7.2 s             0        146,310  24,827
+                   groups, pass
+R32    9f9556b     1.5 record run    +31.6 s   0         +7.2 s                      146,310  24,827
+R33    1eda806     1.5 release run,
+                   not ended
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
@@ -92,6 +99,17 @@ whole sign-off with ``--record`` and wrote its figures to ``signoff.csv``,
 and R29 is ``make signoff`` from a clean checkout of ``7ad2b84`` with the
 release bars, the sign-off of release 1.4, on a byte-identical rebuild.
 
+R30 to R33 belong to release 1.5, the overrun flag built from 1.4's spares
+in metal alone. R30 laid out the change list on 1.4's final database, with
+its timing probe and the own checks. R31 ran every sign-off check on R30's
+layout in two runs of their own (by groups). R32's first whole run from a
+clean clone stopped at the sign-off command, which does not record in a
+release run, and the record was then written with ``--record`` on the
+checks that give the main figures. R33 is ``make signoff`` from a clean
+checkout of ``1eda806`` with the release bars. Its first start stopped on a
+full build disk while rebuilding 1.3, and its second had not ended when the
+records were written.
+
 R25 rebuilt releases 1.1 and 1.2 (``make handoff`` then ``make
 eco-handoff``) from a clean clone of ``8861757``, after the constraints took
 the period as a parameter and the stage scripts gained the grade's
@@ -111,19 +129,24 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r21_grade_layout.rst``, ``r22_grade_layout.rst``,
 ``r23_grade_record.rst``, ``r24_grade_release.rst``,
 ``r25_rebuild_1_2.rst``, ``r26_spares_clock_probe.rst``,
-``r27_metal_rehearsal.rst``, ``r28_spares_record.rst`` and
-``r29_spares_release.rst``.
+``r27_metal_rehearsal.rst``, ``r28_spares_record.rst``,
+``r29_spares_release.rst``, ``r30_metal_change.rst``,
+``r31_metal_signoff_groups.rst``, ``r32_metal_record.rst`` and
+``r33_metal_release.rst``.
 ``langen_ffs_floorplan.png`` is the 1.1
 layout's floorplan (``make floorplan-image``), ``langen_ffs_eco1.png`` the
 ECO's added cells on it (``make eco-image``, R17's build), and
 ``langen_ffs_1g1_routed.png`` the grade's routed layout (``make
 grade-image``, the layout of R22 and R23), and ``langen_ffs_1g1_spares.png``
 release 1.4's spare-cell pools on it (``make spares-image``, the layout of
-R28).
+R28), and ``langen_ffs_1g1_eco2.png`` the nets of release 1.5's change over
+the 1.4 layout at the west end of the die (``make metal-image``, R30's
+layout).
 
 ``signoff.csv`` holds the main figures of R13 for ``langen_ffs``, of
 R16 for ``langen_ffs_eco1`` (``kept_nets_rerouted`` from R17's build), of
-R23 for ``langen_ffs_1g1`` and of R28 for ``langen_ffs_1g1_spares``,
+R23 for ``langen_ffs_1g1``, of R28 for ``langen_ffs_1g1_spares`` and of
+R32 for ``langen_ffs_1g1_eco2``,
 written by ``signoff run --record``. Sign-off's record check judges later
 runs against it. R19 matched all 17 items without writing to it. R24
 judged the grade's 14 figures against R23's, and R29 release 1.4's against
