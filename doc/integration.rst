@@ -343,13 +343,13 @@ reset alone       while it is low                  after it rises
 ``rst_n``         ``tgt_ready``, ``phs_valid``     The core leaves reset on the second
                   and ``phs_first`` fall at once   ``clk`` edge, and a transfer in the
                   and stay low, so no beat moves   first cycle after ``rst_n`` rises is
-                  on either port.                  not taken. The frame, solve and
-                  ``phs_data`` is not reset and    output that were running are
-                  holds its last value. The ring   abandoned, and the next output frame
-                  keeps its configuration and      starts with ``phs_first``. The
-                  goes on taking frames.           eigenvalue grid is no longer valid,
-                                                   so a target frame is dropped (with
-                                                   ``err_no_eig``) until an eigenvalue
+                  on either port. ``phs_data`` is  not taken. The frame, solve and
+                  not reset. It can take one new   output that were running are
+                  value on the first ``clk`` edge  abandoned, and the next output frame
+                  of the reset, and then holds.    starts with ``phs_first``. The
+                  The ring keeps its               eigenvalue grid is no longer valid,
+                  configuration and goes on        so a target frame is dropped (with
+                  taking frames.                   ``err_no_eig``) until an eigenvalue
                                                    frame is loaded again. The exchange
                                                    at the end of the reset shows the
                                                    cleared ``eig_valid``, error flags
@@ -357,11 +357,14 @@ reset alone       while it is low                  after it rises
                                                    status word.
 ``rst_ring_n``    ``ring_out`` falls at once and   The ring registers hold their
                   stays low, and the ring takes    defaults. The core sees the ring
-                  no frame. The core ports are     leave reset and fetches the defaults
-                  unaffected, and a running        in a new exchange, within about
-                  solve finishes with the          100 ``clk`` cycles, so the next
-                  configuration it took.           solve uses them unless the host
-                                                   writes the ring again.
+                  no frame. A frame whose first    leave reset and fetches the defaults
+                  beat comes during the reset      in a new exchange, within eleven
+                  waits after that beat, with      ``ring_clk`` periods, so the next
+                  ``tgt_ready`` low, and takes     solve uses them unless the host
+                  the defaults once the ring has   writes the ring again.
+                  left reset. A running solve and
+                  its output finish with the
+                  configuration they took.
 ================  ===============================  ====================================
 
 Hand-off views

@@ -36,7 +36,8 @@ Both data ports use valid/ready: a beat moves on a rising ``clk`` edge where
 valid and ready are both high. Once ``phs_valid`` is high, ``phs_data`` and
 ``phs_first`` hold until the beat moves or the core is reset. Points are in
 raster order: row 0 first, ``x`` ascending within a row. A frame is 2,048
-beats.
+beats. While a frame loads, ``tgt_ready`` stays high, and with ``phs_ready``
+high an output frame's 2,048 beats come on consecutive ``clk`` cycles.
 
 Target port
 -----------
@@ -44,12 +45,15 @@ Target port
 A frame opens with a beat that has ``tgt_first`` high. Beats with ``tgt_first``
 low while no frame is open are taken and discarded. After taking the first beat,
 the block lowers ``tgt_ready`` until it has fetched the ring's configuration for
-that frame (a handshake of about 40 to 60 ``clk`` cycles). The configuration
-decides what the frame is:
+that frame (two to four ``ring_clk`` periods, and up to eleven when another
+exchange is under way). The configuration decides what the frame is:
 
-- ``EIG_LOAD`` = 1: an eigenvalue frame. Its points are stored raw in EIG. The
-  eigenvalue-valid flag clears when the frame starts to be written and sets
-  when its last beat is stored. No solve follows.
+- ``EIG_LOAD`` = 1: an eigenvalue frame. Its points are stored raw in EIG.
+  Point ``(x, y)`` of an eigenvalue frame holds the entry for
+  ``(kx, ky) = (x, y)`` (Langen-FFS specification, section Divider, P3). The
+  eigenvalue-valid flag clears before the frame's second beat is taken, so a
+  frame cut after its first beat leaves no valid grid. The flag sets when the
+  last beat is stored. No solve follows.
 - ``EIG_LOAD`` = 0 and a valid grid: a target frame. Its points are converted
   to log density and stored in TGT. When its last beat is stored,
   ``tgt_ready`` stays low until that frame's solve has issued its last target
@@ -86,7 +90,9 @@ the register holds the 40 bits it shifted in, the first one in bit 39.
 
 When ``ring_sel`` is sampled low after exactly 40 edges with it high, the
 configuration fields take the shifted word. A frame of any other length, or
-one with ``STEPS`` = 0, changes nothing and sets ``err_ring``.
+one with ``STEPS`` = 0, changes nothing and sets ``err_ring``. The ring counts
+no edge before the third ``ring_clk`` edge after ``rst_ring_n`` rises, so a
+40-edge frame begun earlier has the wrong length and sets ``err_ring``.
 
 Configuration word (written):
 
@@ -121,8 +127,9 @@ bits      field             meaning
 
 The error flags ``err_restart``, ``err_no_eig``, ``err_ring`` and
 ``err_overrun`` are sticky until the reset of their own domain (``err_ring``
-is the ring's, the others the core's). Release 1.1 reads 0 in bits 15:0, and
-releases 1.4 and earlier read 0 in bit 34.
+is the ring's, the others the core's). ``err_ring`` sets on the edge that ends
+the frame and shows in the status word loaded on the next edge. Release 1.1
+reads 0 in bits 15:0, and releases 1.4 and earlier read 0 in bit 34.
 
 Solve time
 ~~~~~~~~~~
@@ -203,15 +210,15 @@ The status compared is ``busy``, ``eig_valid``, ``err_restart``,
 ``err_no_eig``, ``err_overrun`` and ``frame_count``, so a change of any one of
 them alone starts an exchange. ``solve_time`` changes only on the edges on
 which ``frame_count`` does. If an exchange is already running, the new one
-follows it. ``STEPS``, ``DISP_SCALE`` and ``PHASE_SCALE`` are taken from the
-latest copy at the start of each solve, so no solve sees a mix. ``EIG_LOAD``
-is taken only from the exchange that a frame's ``tgt_first`` started.
+follows it. The ring's status word is therefore the core's status as of the
+last exchange, refreshed within eleven ``ring_clk`` periods of any change,
+together with the ring's own ``err_ring``.
 
-The ring's status word is therefore the core's status as of the last exchange,
-refreshed within about 100 ``clk`` cycles of any change, and ``err_ring`` live.
-A frame that is already stored when the previous output ends starts its solve
-at once, with the copy taken before that; a ring write reaches a solve only if
-its exchange has completed before the solve starts.
+``STEPS``, ``DISP_SCALE`` and ``PHASE_SCALE`` are taken together, so no solve
+sees a mix. A ring write that ends before a frame's first beat reaches that
+frame's solve unless a later write does. A write that ends later may or may
+not. ``EIG_LOAD`` is taken only from the exchange that a frame's
+``tgt_first`` started.
 
 Resets
 ------
@@ -225,20 +232,23 @@ A core reset alone abandons any open frame, solve and output, clears
 ``err_overrun``), ``frame_count`` and ``solve_time``, and starts an exchange
 when it ends, so it fetches the ring's current configuration. ``tgt_ready``,
 ``phs_valid`` and ``phs_first`` fall as soon as ``rst_n`` falls and stay low
-until the core is out of reset. ``phs_data`` is not reset and holds its last
-value. The output frame that was cut is not resumed, and the next output frame
-starts with ``phs_first``.
+until the core is out of reset. ``phs_data`` is not reset. It can take one new
+value on the first ``clk`` edge of the reset, and then holds. The output frame
+that was cut is not resumed, and the next output frame starts with
+``phs_first``.
 
 A ring reset alone returns the configuration to its defaults, clears
 ``err_ring`` and clears the ring's copy of the core status, ``err_overrun``
 included. The core's flags are unchanged, and the next exchange brings them
 back to the ring. ``ring_out`` falls at once. The core sees the ring leave
 reset through a synchronizer and starts an exchange, so the status word is
-right again within about 100 ``clk`` cycles and the core's latest copy holds
-the defaults. A running solve finishes with the copy it took. An exchange cut
-by either reset is started again by the core. A ring frame that a ring reset
-cuts is dropped without setting ``err_ring``, because the reset clears the
-frame count and the flag.
+right again within eleven ``ring_clk`` periods and the core's copy holds the
+defaults. A frame whose first beat comes during the reset waits after that
+beat, with ``tgt_ready`` low, and takes the defaults once the ring has left
+reset. A running solve and its output finish with the copy they took. An
+exchange cut by either reset is started again by the core. A ring frame that a
+ring reset cuts is dropped without setting ``err_ring``, because the reset
+clears the frame count and the flag.
 
 No port takes a transfer while the logic behind it is in reset, and a transfer
 attempted in the first cycle after ``rst_n`` rises is not taken.
@@ -254,8 +264,10 @@ a frame arrives during a solve           taken once the solve's last step has is
                                          then); its solve starts after the output
 ``tgt_first`` inside a frame             the partial frame is abandoned, the beat opens
                                          a new frame, ``err_restart`` sets
-a ring write during a solve              the running solve keeps its copy; the next
-                                         solve takes the new fields
+a ring write during a solve              the running solve keeps its copy, and a
+                                         frame whose first beat comes after the
+                                         write ends takes the new fields (section
+                                         Configuration and status handshake)
 a ring write against a frame's           the exchange started by ``tgt_first``
 ``EIG_LOAD``                             decides; a later write applies to the next
                                          frame
