@@ -57,8 +57,8 @@ R30    d109679     1.5 metal-only    +25.4 x   0         +4.9 x                 
 R31    c032918     1.5 sign-off by   +31.6 s   0         +7.2 s             0        146,310  24,827
                    groups, pass
 R32    9f9556b     1.5 record run    +31.6 s   0         +7.2 s                      146,310  24,827
-R33    1eda806     1.5 release run,
-                   not ended
+R33    1eda806     1.5 release       +31.6 s   0         +7.2 s             0        146,310  24,827
+                   sign-off, pass
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
@@ -106,9 +106,9 @@ layout in two runs of their own (by groups). R32's first whole run from a
 clean clone stopped at the sign-off command, which does not record in a
 release run, and the record was then written with ``--record`` on the
 checks that give the main figures. R33 is ``make signoff`` from a clean
-checkout of ``1eda806`` with the release bars. Its first start stopped on a
-full build disk while rebuilding 1.3, and its second had not ended when the
-records were written.
+checkout of ``1eda806`` with the release bars, the sign-off of release 1.5.
+Its first start stopped on a full build disk while rebuilding 1.3, and a
+later start from a fresh clone ended SIGNOFF PASS.
 
 R25 rebuilt releases 1.1 and 1.2 (``make handoff`` then ``make
 eco-handoff``) from a clean clone of ``8861757``, after the constraints took
@@ -149,6 +149,7 @@ R23 for ``langen_ffs_1g1``, of R28 for ``langen_ffs_1g1_spares`` and of
 R32 for ``langen_ffs_1g1_eco2``,
 written by ``signoff run --record``. Sign-off's record check judges later
 runs against it. R19 matched all 17 items without writing to it. R24
-judged the grade's 14 figures against R23's, and R29 release 1.4's against
-R28's, and both passed on all 16 items. Before R13 it held R08's figures, which R09
+judged the grade's 14 figures against R23's, R29 release 1.4's against
+R28's and R33 release 1.5's against R32's, and each passed on all 16 items.
+Before R13 it held R08's figures, which R09
 matched in all 16 figures.
