@@ -166,19 +166,24 @@ signoff-function:
 signoff-early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
-# Whole sign-off of the newest release, 1.5: release 1.3's layout rebuilt
-# in build/g1g1 and 1.4's spare-cell pools in build/s1g1, the metal-only
-# change that builds the overrun flag from those spares in build/m1g1 with
-# its hand-off views, the sign-off command on its configuration, then the
-# own checks on the 1.5 layout (scripts/signoff_metal.sh). make signoff-1.4
-# signs off release 1.4, the spare-cell pools (scripts/signoff_spares.sh);
+# Whole sign-off of the newest release, 1.6: release 1.3's layout rebuilt
+# in build/g1g1, 1.4's spare-cell pools in build/s1g1 and 1.5's overrun flag
+# in build/m1g1, the second metal-only change that puts the clock-gate
+# forcing and the ring's handshake on a late reset in build/m2g1 with its
+# hand-off views, the sign-off command on its configuration, then the own
+# checks on the 1.6 layout (scripts/signoff_reset.sh). make signoff-1.5 signs
+# off release 1.5, the overrun flag (scripts/signoff_metal.sh); make
+# signoff-1.4 release 1.4, the spare-cell pools (scripts/signoff_spares.sh);
 # make signoff-1.3 release 1.3, the 1.1 GHz grade (scripts/signoff_1g1.sh);
 # make signoff-1.2 release 1.2, the 1.0 GHz part after its ECO
 # (scripts/signoff_eco.sh); make signoff-1.1 release 1.1 alone
 # (scripts/signoff.sh). SIGNOFF_JOBS sets the sign-off command's jobs.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
 signoff:
+	scripts/signoff_reset.sh $(SIGNOFF_JOBS)
+
+signoff-1.5:
 	scripts/signoff_metal.sh $(SIGNOFF_JOBS)
 
 signoff-1.4:
@@ -211,6 +216,9 @@ include eco/layout.mk
 # Release 1.5's overrun flag: patches on top of release 1.2's, in a copy
 include eco/overrun.mk
 
+# Release 1.6's reset-assertion change: patches on top of release 1.5's
+include eco/reset.mk
+
 # Speed grades of release 1.2's design: new layouts of the patched copy
 include flow/grade.mk
 
@@ -219,3 +227,7 @@ include flow/spares.mk
 
 # Metal-only change on the spares of 1.4: release 1.5's overrun flag
 include flow/metal.mk
+
+# Metal-only change on 1.5: release 1.6's late reset for the clock-gate
+# forcing and the ring's handshake
+include flow/reset_metal.mk

@@ -246,7 +246,10 @@ right again within eleven ``ring_clk`` periods and the core's copy holds the
 defaults. A frame whose first beat comes during the reset waits after that
 beat, with ``tgt_ready`` low, and takes the defaults once the ring has left
 reset. A running solve and its output finish with the copy they took. An
-exchange cut by either reset is started again by the core. A ring frame that a
+exchange cut by either reset is started again by the core. A ring reset that
+asserts during an exchange gives the core either the whole configuration as
+the ring held it before the reset or no copy at all, and in both cases the
+core fetches the defaults once the ring has left reset. A ring frame that a
 ring reset cuts is dropped without setting ``err_ring``, because the reset
 clears the frame count and the flag.
 

@@ -288,7 +288,8 @@ Units
 
 Every unit sits behind its own clock gate (``ffs_clock_gate``), which the
 sequencer opens while the unit has work and which is forced open during reset
-and scan shift.
+and scan shift. The reset's forcing term comes from a register (section
+Clocks, resets and modes).
 
 ================  ================  ==============================================
 unit              module            job
@@ -386,6 +387,21 @@ synchronously, because no ASAP7 scan flop has an asynchronous reset.
 ``tgt_ready``, ``phs_valid`` and ``phs_first`` are ANDed with the core's
 synchronized reset, and ``ring_out`` with the ring's, so they fall as soon as
 reset asserts.
+
+A synchronizer's output asserts between clock edges, so it may reach only
+registers that it clears. A register that the reset leaves alone would
+otherwise see the assertion inside its setup window and could keep a mix of
+old and new bits after the reset. Two loads need the reset without being
+cleared by it, and each takes it one edge late from a register of its own:
+the clock gates' forcing (``gate_rst_n``, from the core reset), so that
+no gate's enable changes inside its latch window, and the ring's handshake
+(``u_ring.handshake_rst``, from the ring reset), which clears the
+acknowledge and the status snapshot and holds off ``capture``. A capture on
+the edge on which the ring reset asserts therefore loads the whole
+configuration copy and raises the acknowledge together, and from the next
+edge there is no capture until the ring has left reset. The copy itself is
+not reset, so that a ring reset does not change a copy that the core may be
+reading.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
 ``scan_en`` = 1. Every flop but the reset synchronizers' is a scan flop, and the
@@ -1131,3 +1147,114 @@ before the first whole sign-off run: no cell added, removed, moved or
 resized, and at most 80 nets rerouted, the 68 touched nets and up to 12 1.4
 nets that the router moves beside them. A frozen check alone on the first
 version of the list read 71 for 68 touched nets.
+
+Reset assertion in metal
+------------------------
+
+Release 1.6 is release 1.5 with the two late resets of section Clocks,
+resets and modes, built from the two spare flops of the reset pools and one
+AO22 in the metal and via masks alone. In 1.5 the ring's configuration copy had the ring
+reset in its load enable (``capture``), and every register without a reset
+behind the six clock gates had the core reset in its gate's enable, both
+straight from a synchronizer's output. Each of these now takes a register
+that follows the synchronizer's output one edge later:
+
+=========================  ============  ===========================  ===========================
+register                   clock         next value                   spare
+=========================  ============  ===========================  ===========================
+``gate_rst_n``             ``clk``       ``core_rst_n``               ``spare_rcore_dffasr0``
+``u_ring.handshake_rst``   ``ring_clk``  not ``rst_n`` of the ring    ``spare_rring_dffasr0``
+=========================  ============  ===========================  ===========================
+
+The spares are DFFASRHQNx1 with SETN and RESETN left on their pool's TIEHI,
+so they are plain flops, within 12 um of the synchronizer whose clock net
+and output they take. The forcing rises one edge later than before and
+falls on the same edge, the copy's release edge, as before. A reset
+synchronizer's flops are not on a scan chain, and neither are these two.
+
+``handshake_rst`` samples the reset as it asserts, so it can miss that edge
+and catch the reset on the next one. On that next edge a capture could still
+load the copy, from configuration registers that the reset's first edge may
+have left mixed. The acknowledge therefore keeps the ring's own reset beside
+the late one, so that it never rises with such a copy. Its D goes through a
+free AO22 (``spare_g06_mux20``, 22.3 um from ``cfg_ack``) with B1 low, as an
+AND2 of 1.5's D and the ring's reset. The acknowledge is a register that
+the reset clears, so the reset's assertion may reach it.
+
+Where it joins 1.5
+~~~~~~~~~~~~~~~~~~
+
+The change list (``flow/reset_changes.tcl``) walks each synchronizer's reset
+tree through its buffers and inverters, with each net's polarity, and
+follows every branch to the registers, clock gates and ports that it
+reaches. A pin that it moves must have the polarity that its new net has,
+so a layout that differs stops the change instead of wiring it wrong
+(``tests/cases/reset_forcing_polarity.tcl`` shows one such stop):
+
+============================  ===========================================================
+moves to                      pins
+============================  ===========================================================
+``gate_force``, the QN of     every branch of the copy tree from ``u_rst_core.rst_copy_n``
+``gate_rst_n``                that reaches clock gates alone, taken at its root (eight pins:
+                              B1 and B2 of the AO32s before the phase and the divide and
+                              transform gates, B of the AO21 and B1 and B2 of the AO32
+                              before the resample and warp gates, and the inverter that
+                              starts the two-inverter branch to the ingest gate's OR4)
+``u_ring.handshake_rst_n``,   every load of the ring's reset tree from
+the QN of ``handshake_rst``   ``u_rst_ring.rst_out_n`` that reaches only the acknowledge,
+                              the copy and the snapshot registers (16 pins: the AND2 of
+                              ``cfg_ack``'s D, which also feeds ``capture``, the AND2 of
+                              the snapshot's shared hold term, which 1.5's
+                              ``snap_err_overrun`` uses too, A2 of the AO32s of twelve
+                              ``snap_solve_time`` bits and A1 and B1 of
+                              ``snap_err_restart``'s AO32)
+``u_ring.ack_d``, the AO22's  D of ``cfg_ack``, whose old net and the ring's reset net
+output                        nearest it go to the AO22's A1 and A2
+============================  ===========================================================
+
+The port gates' branch of the copy tree stays, so ``tgt_ready``,
+``phs_valid``, ``phs_first`` and ``ring_out`` still fall at once. The ring
+registers that the reset clears (configuration, frame count, ``err_ring``)
+keep the ring's reset. ``gate_rst_n`` takes the net of ``core_rst_n`` nearest
+its spare, which is the D net of ``u_rst_core.rst_copy_n``, and
+``handshake_rst`` the QN of ``u_rst_ring.rst_out_n``.
+
+Timing
+~~~~~~
+
+The forcing paths start at ``gate_rst_n``, an RVT flop, instead of the SLVT
+copy flop and its SLVT buffer, and ``gate_force`` carries eight loads over
+about 60 um. Their least slack at SS (909 ps, the back end's own
+extraction) falls from +246.0 ps to +136.3 ps, into
+``u_cg_xform``'s gate in channel 1 south, which is still far above the
+block's worst path (+31.6 ps). The port gates' paths gain 14 ps, since their
+buffer lost loads, and the handshake's paths run on the 10 ns ring clock.
+Hold at FF is at least +22.6 ps on every path through a moved pin or a used
+spare, the least from ``rst_out_n`` of the ring into ``handshake_rst`` on
+the same leaf (run R34).
+
+The check and the goals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_reset_cones.py`` reads the final netlist with the Liberty
+functions of its cells. It takes every flop with a clear or preset from a
+port as a reset source, at its value in reset, and finds every register and
+macro whose data inputs, or whose clock gates' enables, a source reaches
+through logic. Each must be cleared by that reset within three edges of
+holding it: on some edge its clock must run and its next state be a
+constant, in three-valued logic with every other input unknown. A register
+cleared on one edge counts at its value on the next, so a register reset
+from a late reset (a gated register behind the forcing, say) is cleared one
+edge later. On 1.5's netlist the copy's 37 registers fail through their data
+logic and 30,168 registers behind the clock gates through their gates'
+enables. On 1.6's netlist 1,296 registers have a reset's assertion in their
+cone, and every one is cleared. The check leaves the scan mode out
+(``scan_en`` low), and it assumes that a reset is held for three edges.
+
+The change is 35 pin moves on 24 cells (the three spares and 21 cells of
+1.5), with 15 nets touched, three of them new. The frozen check starts from
+1.5's final database and keeps ports, pins, pin order, outline, placement
+and ``base_layers``, with M8, M9, V7 and V8 held, as for 1.5. The goals were
+set from this plan before the first whole sign-off run: no cell added,
+removed, moved or resized, and at most 27 nets rerouted, the 15 touched nets
+and up to 12 nets that the router moves beside them.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the continuous-integration steps in five groups side by side, keeps
+# Runs the continuous-integration steps in six groups side by side, keeps
 # going after a failure, and ends with one count line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -25,6 +25,9 @@ steps+=("${grade_names[@]}")
 overrun_names=("overrun flag: patches applied to a copy" "overrun flag: model tests"
                "overrun flag: bench on bad inputs" "overrun flag: sign-off function checks")
 steps+=("${overrun_names[@]}")
+reset_names=("late reset: patches applied to a copy" "late reset: sign-off function checks"
+             "late reset: synthesis of releases 1.5 and 1.6" "late reset: reset cones of both netlists")
+steps+=("${reset_names[@]}")
 
 # The placed design, as the Makefile names it. The steps that read it get it
 # with make -o, so that none of them walks the flow's stamps while another
@@ -133,7 +136,7 @@ overrun_src=build/m1g1/src/design.json
 overrun_checks() {
     if ! step "${overrun_names[0]}" make overrun-src build/m1g1/design.json; then
         local name
-        for name in "${overrun_names[@]:1}"; do
+        for name in "${overrun_names[@]:1}" "${reset_names[@]}"; do
             step "$name" refuse "the patches did not apply"
         done
         return 1
@@ -143,6 +146,32 @@ overrun_checks() {
         step "${overrun_names[2]}" "${flow_cores[@]}" bash build/m1g1/src/tests/units/run_overrun_cases.sh
     } &
     step "${overrun_names[3]}" "${flow_cores[@]}" make -o "$overrun_src" overrun-signoff-function &
+    reset_checks &
+    wait
+}
+
+# Release 1.6's late reset on its own copy (patches of releases 1.2 and 1.5
+# and then eco/reset/): the copy's function checks, and the reset-cone
+# check on the synthesized netlists of 1.6, which must pass, and of 1.5,
+# which must fail. It starts once the overrun flag's copy is made, and
+# shares the flow's cores with it.
+reset_src=build/m2g1/src/design.json
+reset_checks() {
+    if ! step "${reset_names[0]}" make reset-src build/m2g1/design.json; then
+        local name
+        for name in "${reset_names[@]:1}"; do
+            step "$name" refuse "the patches did not apply"
+        done
+        return 1
+    fi
+    step "${reset_names[1]}" "${flow_cores[@]}" make -o "$reset_src" reset-signoff-function &
+    {
+        if step "${reset_names[2]}" "${flow_cores[@]}" make -o "$reset_src" -o "$overrun_src" overrun-synth reset-synth; then
+            step "${reset_names[3]}" "${flow_cores[@]}" make reset-cones-synth
+        else
+            step "${reset_names[3]}" refuse "the synthesis failed"
+        fi
+    } &
     wait
 }
 
