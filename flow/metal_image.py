@@ -1,9 +1,9 @@
-# Picture of a metal-only change over the layout it started from: the west
-# end of the die around the change, the placed cells in grey, the macros in
+# Picture of a metal-only change over the layout it started from: the part
+# of the die around the change, the placed cells in grey, the macros in
 # blue, the used spares as red marks, and the wires of every net that the
 # change record touched. Run by KLayout:
 #   klayout -zz -rd def_file=FINAL_DEF -rd changes=RECORD -rd lef_files="..." \
-#       -rd out_file=PNG -r flow/metal_image.py
+#       -rd out_file=PNG [-rd base=RELEASE] -r flow/metal_image.py
 
 import re
 import sys
@@ -20,6 +20,10 @@ MACRO_COLOR = 0x3465a4
 SPARE_COLOR = 0xcc0000
 WIRE_COLORS = {"M1": 0x555555, "M2": 0xe69500, "M3": 0x2e7d32, "M4": 0x7b1fa2,
                "M5": 0x00838f, "M6": 0xad1457, "M7": 0x000000}
+
+
+# The release that the change starts from, for the legend (-rd base=1.5)
+base_release = globals().get("base", "1.4")
 
 
 def fail(message):
@@ -142,7 +146,7 @@ for box in marks:
 # Legend below the window
 font = pya.TextGenerator.default_generator()
 black = layer(0x000000, 0x000000, 0)
-lines = [f"red: the {len(used)} spares used, grey: cells of release 1.4, blue: SRAM macros",
+lines = [f"red: the {len(used)} spares used, grey: cells of release {base_release}, blue: SRAM macros",
          f"wires of the {len(found_nets)} touched nets: M2 orange, M3 green, M4 purple,",
          "M5 teal, M6 pink, M7 black"]
 text_height = 1.6

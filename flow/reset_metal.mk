@@ -255,5 +255,5 @@ reset-image: $(RESET_BACKEND)/reports/$(TOP)_change.png
 	convert $< -resize 900x -colors 48 PNG8:runs/$(TOP)_1g1_eco3.png
 $(RESET_BACKEND)/reports/$(TOP)_change.png: $(RESET_STAGE) flow/metal_image.py
 	$(call reset_run,metal_image,$(FLOORPLAN_IMAGE_TOOL) -rd def_file=$(RESET_FINAL) -rd changes=$(RESET_RECORD) \
-	    -rd lef_files="$(GDS_LEFS)" -rd out_file=$@ -r flow/metal_image.py)
+	    -rd lef_files="$(GDS_LEFS)" -rd out_file=$@ -rd base=1.5 -r flow/metal_image.py)
 	@cat $(RESET_LOGS)/metal_image.log
