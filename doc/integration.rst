@@ -334,7 +334,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain, and either can be driven from any domain.
-Seen at the ports, a reset of one domain alone does the following (Langen-FFS
+Each must stay low for at least one period of its own clock. Seen at the
+ports, a reset of one domain alone does the following (Langen-FFS
 interface, section Resets):
 
 ================  ===============================  ====================================
@@ -344,12 +345,12 @@ reset alone       while it is low                  after it rises
                   and ``phs_first`` fall at once   ``clk`` edge, and a transfer in the
                   and stay low, so no beat moves   first cycle after ``rst_n`` rises is
                   on either port. ``phs_data`` is  not taken. The frame, solve and
-                  not reset. It can take one new   output that were running are
-                  value on the first ``clk`` edge  abandoned, and the next output frame
-                  of the reset, and then holds.    starts with ``phs_first``. The
-                  The ring keeps its               eigenvalue grid is no longer valid,
-                  configuration and goes on        so a target frame is dropped (with
-                  taking frames.                   ``err_no_eig``) until an eigenvalue
+                  not reset, and can take one or   output that were running are
+                  two new values on the first      abandoned, and the next output frame
+                  edges of the reset. The ring     starts with ``phs_first``. The
+                  keeps its configuration and      eigenvalue grid is no longer valid,
+                  goes on taking frames.           so a target frame is dropped (with
+                                                   ``err_no_eig``) until an eigenvalue
                                                    frame is loaded again. The exchange
                                                    at the end of the reset shows the
                                                    cleared ``eig_valid``, error flags

@@ -225,7 +225,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer, so the logic leaves reset two edges of its own clock after the
-reset input rises.
+reset input rises. A reset input must stay low for at least one period of
+its own clock, so that a rising edge falls inside the pulse. A shorter pulse
+may reset its domain only in part.
 
 A core reset alone abandons any open frame, solve and output, clears
 ``eig_valid``, the core's error flags (``err_restart``, ``err_no_eig`` and
@@ -233,7 +235,8 @@ A core reset alone abandons any open frame, solve and output, clears
 when it ends, so it fetches the ring's current configuration. ``tgt_ready``,
 ``phs_valid`` and ``phs_first`` fall as soon as ``rst_n`` falls and stay low
 until the core is out of reset. ``phs_data`` is not reset. It can take one new
-value on the first ``clk`` edge of the reset, and then holds. The output frame
+value on the first ``clk`` edge of the reset, or two on the first two edges
+when the reset asserts just before an edge, and then holds. The output frame
 that was cut is not resumed, and the next output frame starts with
 ``phs_first``.
 

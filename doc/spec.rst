@@ -398,10 +398,14 @@ no gate's enable changes inside its latch window, and the ring's handshake
 (``u_ring.handshake_rst``, from the ring reset), which clears the
 acknowledge and the status snapshot and holds off ``capture``. A capture on
 the edge on which the ring reset asserts therefore loads the whole
-configuration copy and raises the acknowledge together, and from the next
-edge there is no capture until the ring has left reset. The copy itself is
-not reset, so that a ring reset does not change a copy that the core may be
-reading.
+configuration copy, and the acknowledge rises with it or not at all. The
+copy itself is not reset, so that a ring reset does not change a copy that
+the core may be reading. Each of these registers samples an asynchronous
+assertion, so it can go metastable on that edge. ``handshake_rst`` and the
+acknowledge then have a whole ``ring_clk`` period to settle before
+anything uses them, and ``gate_rst_n`` has the slack of its path to the
+gates (about 136 ps at SS), where a late value can at worst shorten one
+gated clock pulse during the reset.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
 ``scan_en`` = 1. Every flop but the reset synchronizers' is a scan flop, and the
@@ -1237,19 +1241,33 @@ The check and the goals
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_reset_cones.py`` reads the final netlist with the Liberty
-functions of its cells. It takes every flop with a clear or preset from a
-port as a reset source, at its value in reset, and finds every register and
-macro whose data inputs, or whose clock gates' enables, a source reaches
-through logic. Each must be cleared by that reset within three edges of
-holding it: on some edge its clock must run and its next state be a
-constant, in three-valued logic with every other input unknown. A register
-cleared on one edge counts at its value on the next, so a register reset
-from a late reset (a gated register behind the forcing, say) is cleared one
-edge later. On 1.5's netlist the copy's 37 registers fail through their data
-logic and 30,168 registers behind the clock gates through their gates'
-enables. On 1.6's netlist 1,296 registers have a reset's assertion in their
-cone, and every one is cleared. The check leaves the scan mode out
-(``scan_en`` low), and it assumes that a reset is held for three edges.
+functions of its cells, bus pins included. It takes every flop whose clear
+or preset comes from a named reset port as a reset source, at its value in
+reset, and stops if a clear or preset comes from anything but such a port,
+a tie, buffers and inverters. It then finds every register and macro whose
+data inputs, or whose clock gates' enables, a source reaches through logic.
+Each must be cleared by that reset: on one of the two edges after the one
+that the assertion falls near, its clock must run and its next state be a
+constant, in three-valued logic with every other input unknown. A reset
+input held low for one period (Langen-FFS interface, section Resets) keeps
+the synchronizer's output low on those two edges. The edge of the assertion
+itself does not count, because a register may sample the assertion there
+or not. A register cleared on the first counted edge holds its value on the
+second, so a gated register behind the late forcing is cleared on the
+second. A register may take a reset port only through its synchronizer.
+
+On 1.5's netlist the copy's 37 registers fail through their data logic and
+30,411 registers behind the clock gates through their gates' enables. On
+1.6's netlist 1,296 registers have a reset's assertion in their cone, and
+every one is cleared. Three copies of 1.6's netlist with one fault each
+must fail as well (``tests/cases/reset_cone_cases.py``): a macro address bit
+on the core reset, a copy flop on the ring's reset port, and the ring
+synchronizer's clears through an AND2. The check leaves out the scan mode
+(``scan_en`` low), stops at every register, so that it does not follow one
+late-reset register into the logic that it feeds, and follows a clock from
+a gate back through buffers and inverters alone. The three-valued logic can
+miss a constant that rests on reconverging inputs, which would show as a
+false failure.
 
 The change is 35 pin moves on 24 cells (the three spares and 21 cells of
 1.5), with 15 nets touched, three of them new. The frozen check starts from

@@ -204,13 +204,14 @@ reset-check-pool: $(RESET_STAGE)
 
 # Reset cones of the 1.6 hand-off netlist: every register or macro that a
 # reset's asynchronous assertion reaches is cleared by that reset. The bad
-# input is 1.5's netlist, whose configuration copy and clock-gate forcing
-# must fail.
+# inputs are 1.5's netlist, whose configuration copy and clock-gate forcing
+# must fail, and three copies of 1.6's with one fault each
+# (tests/cases/reset_cone_cases.py), which must print their line.
 RESET_CONE_LIBS = $(foreach vt,LVT RVT SLVT,$(KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
     $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
     $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
     $(KIT)/lib/NLDM/fakeram_256x128.lib
-RESET_CONES := python3 scripts/check_reset_cones.py --tie-low scan_en
+RESET_CONES := python3 scripts/check_reset_cones.py --tie-low scan_en --reset-port rst_n --reset-port rst_ring_n
 reset-cones: $(RESET_STAGE)
 	$(RESET_CONES) $(RESET_HANDOFF)/$(TOP).v $(RESET_CONE_LIBS)
 	@echo "case $(METAL_HANDOFF)/$(TOP).v (release 1.5), expects the copy and the clock-gate forcing to fail"
@@ -220,6 +221,15 @@ reset-cones: $(RESET_STAGE)
 	@grep -q "^FAIL reset cone: u_xform\..* clock-gate enable logic$$" $(RESET_BUILD)/cones_case.txt || \
 	    { echo "  no clock-gate enable finding"; exit 1; }
 	@tail -1 $(RESET_BUILD)/cones_case.txt
+	@rm -rf $(RESET_BUILD)/cone_cases
+	python3 tests/cases/reset_cone_cases.py $(RESET_HANDOFF)/$(TOP).v $(RESET_BUILD)/cone_cases
+	@for case in $(RESET_BUILD)/cone_cases/*.v; do \
+	    echo "case $$case, expects: $$(cat $${case%.v}.expect)"; \
+	    if $(RESET_CONES) $$case $(RESET_CONE_LIBS) > $${case%.v}.txt 2>&1; then \
+	        tail -1 $${case%.v}.txt; echo "  the check passed"; exit 1; fi; \
+	    grep -F "$$(cat $${case%.v}.expect)" $${case%.v}.txt || { echo "  not the expected line"; tail -3 $${case%.v}.txt; exit 1; }; \
+	done
+	@rm -f $(RESET_BUILD)/cone_cases/*.v
 
 # The same check on the synthesized netlists, for continuous integration:
 # 1.6's must pass and 1.5's fail on the copy

@@ -13,8 +13,11 @@ sys.setrecursionlimit(100000)
 
 X = None
 
-# Edges of a held reset over which a register may take its reset value
-EDGES = 3
+# Edges on which a register may take its reset value. A reset input held
+# low for one period of its clock leaves the synchronizer's output low on
+# the edge it asserts near and on the two edges after it. The first is not
+# counted, since a register may sample the assertion there or not.
+EDGES = 2
 
 
 def parse_args():
@@ -24,6 +27,8 @@ def parse_args():
     parser.add_argument("--top", default="langen_ffs")
     parser.add_argument("--tie-low", action="append", default=[],
                         help="input port held low in function mode")
+    parser.add_argument("--reset-port", action="append", required=True,
+                        help="asynchronous reset input, low in reset")
     parser.add_argument("--exceptions", help="register patterns, each with its reason")
     return parser.parse_args()
 
@@ -57,6 +62,14 @@ def read_liberty(paths):
     cells = {}
     for path in paths:
         text = read_text(path)
+        types = {}
+        for kind in re.finditer(r'\btype\s*\(\s*"?(\w+)"?\s*\)', text):
+            kind_body = text[kind.end():block_end(text, kind.end())]
+            first, last = attribute(kind_body, "bit_from"), attribute(kind_body, "bit_to")
+            if first is not None and last is not None:
+                first, last = int(first), int(last)
+                step = -1 if first > last else 1
+                types[kind.group(1)] = list(range(first, last + step, step))
         for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)', text):
             end = block_end(text, match.end())
             body = text[match.end():end]
@@ -71,6 +84,18 @@ def read_liberty(paths):
                     "test": attribute(pin_body, "clock_gate_test_pin") == "true",
                     "clock": attribute(pin_body, "clock") == "true",
                 }
+            # a bus becomes one pin a bit, NAME[i], by its type's range
+            for bus in re.finditer(r'\bbus\s*\(\s*"?(\w+)"?\s*\)', body):
+                bus_body = body[bus.end():block_end(body, bus.end())]
+                kind = attribute(bus_body, "bus_type")
+                if kind not in types:
+                    raise SystemExit("FAIL reset cones: bus %s of cell %s has unknown type %s"
+                                     % (bus.group(1), match.group(1), kind))
+                for bit in types[kind]:
+                    pins["%s[%d]" % (bus.group(1), bit)] = {
+                        "direction": attribute(bus_body, "direction"), "function": None,
+                        "state_function": None, "enable": False, "test": False,
+                        "clock": False, "bus": bus.group(1)}
             ff = re.search(r'\bff\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)', body)
             cell = {"pins": pins, "kind": "logic"}
             if ff:
@@ -206,6 +231,10 @@ def read_netlist(path, top, library):
     assigns = {}
     unknown = collections.Counter()
     unparsed = []
+    vectors = {}
+    for high, low, names in re.findall(r"\bwire\s*\[(\d+):(\d+)\]\s*([^;]+);", body):
+        for vector in names.split(","):
+            vectors[normal(vector)] = (int(high), int(low))
     instance = re.compile(r"([\w$]+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((\s*\..*)\)", re.S)
     for text in re.split(r";", body.split(")", 1)[1] if body.lstrip().startswith("(") else body):
         text = text.strip()
@@ -224,9 +253,33 @@ def read_netlist(path, top, library):
             unknown[master] += 1
             continue
         pins = {}
+        buses = collections.defaultdict(list)
+        for pin_name, info in library[master]["pins"].items():
+            if info.get("bus"):
+                buses[info["bus"]].append(pin_name)
         for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections):
             net = net.strip()
-            if net:
+            if not net:
+                continue
+            if pin in buses:
+                # a concatenation, most significant bit first, or a vector
+                if net.startswith("{") and net.endswith("}"):
+                    bits = [normal(part) for part in net[1:-1].split(",")]
+                elif net in vectors:
+                    high, low = vectors[net]
+                    step = -1 if high > low else 1
+                    bits = ["%s[%d]" % (net, bit) for bit in range(high, low + step, step)]
+                else:
+                    bits = []
+                if len(bits) != len(buses[pin]):
+                    unparsed.append("%s %s: bus %s has %d bits, connected to %s" % (
+                        master, name, pin, len(buses[pin]), net[:40]))
+                    continue
+                for pin_name, bit in zip(buses[pin], bits):
+                    pins[pin_name] = bit
+            elif net.startswith("{"):
+                unparsed.append("%s %s: concatenation on scalar pin %s" % (master, name, pin))
+            else:
                 pins[pin] = normal(net)
         instances[name.lstrip("\\")] = (master, pins)
     return ports, instances, assigns, unknown, unparsed
@@ -255,7 +308,7 @@ def main():
     if not instances:
         print("FAIL reset cones: no cell instances in %s" % args.netlist)
         return 1
-    for port in args.tie_low:
+    for port in args.tie_low + args.reset_port:
         if port not in ports:
             print("FAIL reset cones: no port %s" % port)
             return 1
@@ -297,7 +350,22 @@ def main():
             return port_behind(pins[inputs[0]], depth + 1)
         return None
 
+    def constant(net):
+        net = resolve(net)
+        if net in ("1'b0", "1'h0", "1'b1", "1'h1"):
+            return True
+        if net in driver:
+            name, pin = driver[net]
+            master, pins = instances[name]
+            tree = functions.get((master, pin))
+            return library[master]["kind"] == "logic" and tree is not None and not variables(tree)
+        return False
+
+    # Every clear and preset must come from a named reset port or a tie
     sources = {}
+    for port in args.reset_port:
+        sources[port] = (port + " unsynchronized", 0)
+    untraced = []
     for name, (master, pins) in instances.items():
         cell = library[master]
         if cell["kind"] != "flop":
@@ -309,16 +377,24 @@ def main():
             tree = parse_function(expression)
             for pin in variables(tree):
                 net = pins.get(pin)
-                port = port_behind(net) if net else None
-                if port is None:
+                if net is None or constant(net):
+                    continue
+                port = port_behind(net)
+                if port not in args.reset_port:
+                    untraced.append("%s/%s" % (name, pin))
                     continue
                 for output, info in cell["pins"].items():
                     if info["direction"] == "output" and output in pins:
                         value = evaluate(functions[(master, output)], {cell["state"]: state, cell["state_n"]: 1 - state})
                         sources[pins[output]] = (port, value)
-    if not sources:
-        print("FAIL reset cones: no flop with a clear or preset from a port")
+    if untraced:
+        print("FAIL reset cones: %d clear or preset pins come from no named reset port through buffers "
+              "and inverters alone, first %s" % (len(untraced), untraced[0]))
         return 1
+    for port in args.reset_port:
+        if not any(group == port for net, (group, value) in sources.items() if net != port):
+            print("FAIL reset cones: reset port %s clears no flop" % port)
+            return 1
     groups = sorted(set(port for port, _ in sources.values()))
 
     # Which reset groups reach each net through logic alone
@@ -487,9 +563,10 @@ def main():
                     if pin in pins and output is not X:
                         known[group].setdefault(pins[pin], output)
 
+    # A reset port may reach flops' clear and preset pins alone
     findings = {}
     for name, group, where, data_pins, gates in candidates:
-        if (name, group) not in cleared:
+        if (name, group) not in cleared or group.endswith(" unsynchronized"):
             findings[(name, group)] = [where]
     checked = len(set(name for name, _, _, _, _ in candidates))
     cleared_count = len(set(name for name, _ in cleared))
@@ -509,13 +586,18 @@ def main():
             print("EXCEPT %s (%d): %s reset in its %s logic, %s" % (bus, len(names), group, where, rule[1]))
         else:
             failed += len(names)
-            print("FAIL reset cone: %s (%d) is not cleared by %s, whose assertion reaches its %s logic"
-                  % (bus, len(names), group, where))
+            if group.endswith(" unsynchronized"):
+                print("FAIL reset cone: %s (%d) takes the reset port %s, without its synchronizer, in its %s logic"
+                      % (bus, len(names), group.split()[0], where))
+            else:
+                print("FAIL reset cone: %s (%d) is not cleared by %s, whose assertion reaches its %s logic"
+                      % (bus, len(names), group, where))
     for pattern, reason, count in exceptions:
         if count == 0:
             print("FAIL reset cones: exception %s matches no register" % pattern)
             failed += 1
-    summary = ("%d registers and macros with a reset's assertion in their cone, %d cleared by it within %d edges, "
+    summary = ("%d registers and macros with a reset's assertion in their cone, %d cleared by it on the %d edges "
+               "after the assertion's, "
                "%d excepted, %d not") % (checked, cleared_count, EDGES, excepted, failed)
     print(("FAIL" if failed else "PASS") + " reset cones: " + summary)
     return 1 if failed else 0
