@@ -20,7 +20,11 @@ R28 found DR-69. A review of release 1.5's metal-only change (the
 specification, section Overrun flag in metal), by a reader who had no part
 in it and who simulated the changed cells and ran sign-off's logic and
 timing checks on its first layout, found DR-70 to DR-79, and the floorplan
-check on the change's layout found DR-80. Each row gives the failing case, its severity, the fix that is now in the
+check on the change's layout found DR-80. Planning release 1.6's change
+(the specification, section Reset assertion in metal) found DR-81, and a
+review of it by a reader who had no part in it, who also ran the
+reset-cone check on netlists with faults put in by hand, found DR-82 to
+DR-90. Each row gives the failing case, its severity, the fix that is now in the
 specification, and the test or run that covers it. "Bench" names a run of the
 top-level testbench (``+test=NAME``).
 
@@ -675,3 +679,80 @@ top-level testbench (``+test=NAME``).
      - Each spare takes a link on a chain that is the shortest of its
        clock, and the check counts a spare whose SE is off its pool's ties.
      - own check ``m1g1_utilization`` (scan items)
+   * - DR-81
+     - ``handshake_rst`` samples the ring reset as it asserts and can miss
+       that edge. A capture on the next edge then loads the copy from
+       configuration registers that the reset may have left mixed on the
+       first, and the acknowledge would rise with it.
+     - major
+     - The acknowledge keeps the ring's own reset beside the late one, so
+       it stays low on that edge, and the next acknowledge comes with a
+       fresh capture after the reset.
+     - reasoning alone; no simulation with cell delays
+   * - DR-82
+     - A core reset shorter than one ``clk`` period, asserted inside
+       ``gate_rst_n``'s setup window, can end before the first forced edge
+       of the clock gates, so the gated units' registers keep their state.
+     - major
+     - The interface states that each reset input stays low for at least
+       one period of its own clock, which the synchronizer itself needs.
+       The synchronizer's output is then low on two edges after the
+       assertion's, and the forced edge is the second.
+     - reset-cone check (two counted edges); no bench runs a short pulse
+   * - DR-83
+     - The reset-cone check read no Liberty bus, so it saw only a macro's
+       ``ce_in``, ``clk`` and ``we_in``, and passed a macro address bit on
+       the core reset.
+     - minor
+     - Bus pins are read by their type and connected bit by bit.
+     - own check ``m2g1_reset_cones`` (case ``reset_cone_macro_address``)
+   * - DR-84
+     - The check took only synchronizer flops as sources and passed a copy
+       flop on the ring's reset port itself.
+     - minor
+     - The reset ports are named, and a register that takes one without
+       its synchronizer fails.
+     - own check ``m2g1_reset_cones`` (case ``reset_cone_copy_from_port``)
+   * - DR-85
+     - A synchronizer whose clear ran through a gate with two inputs was no
+       source, and its reset vanished from the check without a message.
+     - minor
+     - A clear or preset that comes from anything but a named port, a tie,
+       buffers and inverters stops the check.
+     - own check ``m2g1_reset_cones`` (case ``reset_cone_gated_clear``)
+   * - DR-86
+     - The check counted the edge that the assertion falls near, on which a
+       register may sample the assertion or not, and allowed three edges.
+     - minor
+     - That edge does not count, and a register must be cleared on one of
+       the two after it.
+     - own check ``m2g1_reset_cones``
+   * - DR-87
+     - The specification said that a capture on the assertion edge raises
+       the acknowledge and that no capture follows, which DR-81's case
+       contradicts.
+     - note
+     - The section Clocks, resets and modes says that the acknowledge
+       rises with the copy or not at all.
+     - specification
+   * - DR-88
+     - ``phs_data`` can take a second value on the second edge of a core
+       reset that asserts just before an edge, as in release 1.5.
+     - note
+     - The interface and the integration notes say one or two values.
+     - interface, section Resets
+   * - DR-89
+     - The settling time of the registers that sample an asynchronous
+       assertion was not written down.
+     - note
+     - The specification gives it: a ``ring_clk`` period for
+       ``handshake_rst`` and the acknowledge, the path slack (about
+       136 ps at SS) for ``gate_rst_n``.
+     - specification
+   * - DR-90
+     - The check stops at every register, follows a gated clock back
+       through buffers and inverters alone, and can take a constant that
+       rests on reconverging inputs for an unknown.
+     - note
+     - None: the specification lists these limits.
+     - specification, section Reset assertion in metal
