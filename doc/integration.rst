@@ -8,6 +8,29 @@ signals and grid on M1 to M7, and the chip's M8 and M9 grid and wires run over
 it. This page gives what chip integration needs to place, feed, clock and time
 the block. The port protocols are in the Langen-FFS interface.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the ring's configuration handshake and the
+clock gates' forcing taken from late resets, built from three of its spare
+cells by a metal-only change (the Langen-FFS specification, section Reset
+assertion in metal). Every cell, tap and filler, the outline, the ports and
+the pins are 1.5's, so the block drops in where 1.5 stands, and the notes
+below hold for it. Only the masks M1 to M7 and V1 to V6 change, as for 1.5:
+the base layers, M8, M9, V7 and V8 are 1.5's (sign-off's frozen check,
+R35), and on M1 only the landing pads of new V1 vias on cell pins change.
+At the ports, a ring reset during a configuration exchange now gives the
+core either the whole configuration as it stood before the reset or no copy
+(Langen-FFS interface, section Resets), and each reset input must stay low
+for at least one period of its own clock.
+
+``make reset-handoff`` writes the views into ``build/m2g1/backend/handoff/``
+with 1.5's names. The abstract, pin table and hand-off SDCs equal 1.5's
+byte for byte, and the scan chains are 1.5's, since neither new flop is on a
+chain (R34's build). The spare table marks 28 used spares. The timing
+models have 1.5's pins and arcs. The clock report counts the two new flops,
+one on each clock, with 1.5's insertion and skew.
+
 Release 1.5
 -----------
 

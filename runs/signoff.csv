@@ -41,6 +41,20 @@ langen_ffs_1g1_eco2,setup_slack_ns,0.031623
 langen_ffs_1g1_eco2,synth_cells,134266
 langen_ffs_1g1_eco2,timed_endpoints,147732
 langen_ffs_1g1_eco2,wire_length_um,1.0969e+06
+langen_ffs_1g1_eco3,bench_solve_cycles,84655
+langen_ffs_1g1_eco3,cell_area_um2,24827.5
+langen_ffs_1g1_eco3,core_area_um2,101506
+langen_ffs_1g1_eco3,die_area_um2,103231
+langen_ffs_1g1_eco3,excepted_endpoints,359
+langen_ffs_1g1_eco3,exceptions,17
+langen_ffs_1g1_eco3,hold_slack_ns,0.006925
+langen_ffs_1g1_eco3,max_delays_ns,0.909
+langen_ffs_1g1_eco3,period_ns,0.909
+langen_ffs_1g1_eco3,power_mw,204.174
+langen_ffs_1g1_eco3,setup_slack_ns,0.031623
+langen_ffs_1g1_eco3,synth_cells,133794
+langen_ffs_1g1_eco3,timed_endpoints,147736
+langen_ffs_1g1_eco3,wire_length_um,1.09707e+06
 langen_ffs_1g1_spares,bench_solve_cycles,84655
 langen_ffs_1g1_spares,cell_area_um2,24827.5
 langen_ffs_1g1_spares,core_area_um2,101506
