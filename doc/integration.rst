@@ -513,12 +513,18 @@ has ``make synth``, ``place``, ``cts``, ``route``, ``finish``, ``handoff``,
 ``grade-checks`` (its own checks), ``grade-probe`` (its constraints on a
 finished layout, or another period with ``PROBE_PERIOD``),
 ``grade-die-pins``, ``grade-check-sdc``, ``grade-check-limits`` and
-``grade-image``.
+``grade-image``. Release 1.4's spare pools are in ``flow/spares.mk``
+(``spares-handoff``), release 1.5's change in ``flow/metal.mk``
+(``overrun-synth``, ``metal-handoff``, ``metal-checks``, ``metal-timing``,
+``metal-image``) and release 1.6's in ``flow/reset_metal.mk``
+(``reset-synth``, ``reset-handoff``, ``reset-checks``, ``reset-timing``,
+``reset-cones``, ``reset-image``).
 
 =====================  ======================================================
 ``doc/``               specification, interface, design review, integration
                        notes, release notes
-``eco/``               release 1.2's patches and ECO make rules
+``eco/``               the patches of releases 1.2, 1.5 and 1.6 and their
+                       make rules
 ``model/``             bit-exact reference model and its tests
 ``rtl/``               SystemVerilog, one module per file
 ``tb/``                top-level testbench and the SRAM simulation model

@@ -1,3 +1,161 @@
+Langen-FFS release 1.6
+======================
+
+Release 1.6 is release 1.5 with a reset fix made in the metal and via masks
+alone. In 1.5 a ring reset that asserted on the edge on which the ring froze
+its configuration copy could leave some of the copy's bits old and some new,
+and the core could take that copy. The same kind of race stood at the clock
+gates, whose enables the core reset forced open straight from its
+synchronizer. In 1.6 no register that a reset leaves alone sees that
+reset's asynchronous assertion: the ring's handshake and the clock gates'
+forcing take the reset one edge late, from a register, and the
+acknowledge keeps the ring's own reset too (Langen-FFS specification,
+sections Clocks, resets and modes, and Reset assertion in metal). At the
+ports nothing changes but the ring reset's case in the Langen-FFS
+interface, section Resets: a ring reset during an exchange gives the core
+either the whole configuration as it stood before the reset or no copy.
+Every cell, tap and filler of 1.5 is where it was, with its master, and the
+ports, pins and outline are 1.5's.
+
+Release 1.6 is commit ``fdad120`` with this note. Its flow, settings and
+layout are those of commit ``4003149``, and the commit after it adds the
+release's figures in ``runs/signoff.csv`` and run records.
+
+Release 1.6 is signed off. ``SIGNOFF_RELEASE=1 SIGNOFF_JOBS=8 make signoff``
+on a clean clone of ``fdad120``, with an empty build folder, passed all
+thirteen own checks and ended as follows (run R36, 71 minutes on 15 cores):
+
+.. code-block:: text
+
+   SIGNOFF PASS langen_ffs_1g1_eco3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check passed on all 16 figures against R35's, and the clean
+build rebuilt 1.3's, 1.4's and 1.5's final DEFs with their release runs'
+digests and 1.6's final DEF byte for byte as R34 laid it out.
+
+``make signoff`` rebuilds release 1.3's layout in ``build/g1g1``, 1.4's in
+``build/s1g1`` and 1.5's in ``build/m1g1``, and the own check
+``m2g1_base_as_released`` compares their final DEFs with R24's, R29's and
+R33's (sha256 ``afef7529...``, ``ffd2ef1e...`` and ``735ada4c...``). It then
+synthesizes the patched copy (``make reset-synth``), applies the change
+list to 1.5's final database (``make reset-handoff``), writes the hand-off
+views, runs ``signoff run signoff/langen_ffs_1g1_eco3.toml`` and then every
+own check, thirteen of them.
+
+The change
+----------
+
+The RTL change (``eco/reset/rtl.patch``, on 1.5's patched RTL) adds two
+registers. ``u_ring.handshake_rst`` is the ring reset one edge late: it
+clears the acknowledge and the status snapshot and holds off ``capture``,
+so the copy's load enable holds flops alone. The acknowledge keeps the
+ring's reset as well. ``gate_rst_n`` is ``core_rst_n`` one edge late, and
+the six clock gates' forcing takes it in place of the synchronizer's copy
+output. The model and the bench are 1.5's.
+
+The metal change is 35 pin moves on 24 cells, the three spares and 21 cells
+of 1.5, with 15 nets touched, three of them new (``flow/reset_changes.tcl``,
+R34). The spares used:
+
+========  =========================================  =====================================
+pool      spare                                      for
+========  =========================================  =====================================
+rcore     DFFASRHQNx1 ``spare_rcore_dffasr0``        ``gate_rst_n``, on the core
+                                                     synchronizer's clock net
+rring     DFFASRHQNx1 ``spare_rring_dffasr0``        ``handshake_rst``, on the ring
+                                                     synchronizer's clock net
+g06       AO22x1 ``spare_g06_mux20``                 the acknowledge's D, an AND2 of 1.5's
+                                                     D and the ring reset
+========  =========================================  =====================================
+
+The two flops keep SETN and RESETN on their pool's TIEHI and, as the
+synchronizers' own flops, are on no scan chain, so the chains and the scan
+flush are 1.5's. The moved 1.5 pins are the eight forcing pins of the clock
+gates' enable logic, 16 pins of the ring's handshake (the acknowledge's and
+capture's AND2, the snapshot's hold terms) and the acknowledge's D. The
+spare table marks 28 used spares, 1.5's 25 and these three.
+
+The masks that change
+---------------------
+
+The router rerouted the touched nets between M2 and M7, and its vias land
+on the cells' M1 pins, as in 1.5. The masks that change are therefore M1 to
+M7 and V1 to V6, and the base layers, M8, M9, V7 and V8 stay as 1.5's
+(sign-off's frozen check, R35). M1 changes only by the landing pads
+of new V1 vias on cell pins.
+
+Figures against 1.5
+-------------------
+
+Sign-off's figures (1.5 from R33, 1.6 from R35):
+
+==============================  ===========================  ===========================
+figure                          1.5 (R33)                    1.6 (R35)
+==============================  ===========================  ===========================
+setup func, SS / TT / FF        +31.6 / +189.7 / +238.7 ps   +31.6 / +189.7 / +238.4 ps
+setup shift, SS / TT / FF       +624.1 / +720.5 / +771.6 ps  +624.1 / +720.4 / +771.5 ps
+hold, both modes, SS / TT / FF  +30.3 / +17.4 / +7.2 ps      +30.3 / +17.4 / +6.9 ps
+registers                       35,523                       35,525
+cells                           146,310                      146,310
+utilization after layout        52.46%                       52.46%
+power on the workload, TT       204.2 mW                     204.2 mW
+IR drop, VDD / VSS              0.43% / 0.42%                0.43% / 0.42%
+wire length                     1,096,900 um                 1,097,070 um
+DRC, judged rules               0                            0
+==============================  ===========================  ===========================
+
+The worst setup and hold paths are 1.5's. The worst hold, from
+``tgt_data[6]`` into ``u_ingest.beat[6]`` at FF, is 0.3 ps tighter. The new
+paths have at least +136.3 ps of setup at SS, on the forcing into the
+transform's clock gate in channel 1 (1.5: +246.0 ps through the same pin),
+and at least +22.6 ps of hold at FF (R34). The own clock report counts the
+two new flops, one on each clock, with 1.5's insertion and skew. Hold
+buffers stay at 0.64% of the cell area and SLVT at 4.1% of the cells.
+
+The reset-cone check (own check ``m2g1_reset_cones``) passed on 1.6's final
+netlist, where 1,296 registers have a reset's assertion in their cone and
+each is cleared, and failed on 1.5's (the copy's 37 flops and 30,411
+registers behind the clock gates) and on its three bad inputs.
+
+The frozen figures
+------------------
+
+The frozen check starts from 1.5's final DEF and keeps ports, pins, pin
+order, outline, placement and ``base_layers``, with ``layers`` holding M8,
+M9, V7 and V8. Every item read 0 changes (R35). The goals were set from the
+plan before the first whole sign-off run:
+
+==============  =====  =====
+figure          R35    goal
+==============  =====  =====
+cells added     0      0
+cells removed   0      0
+cells moved     0      0
+cells resized   0      0
+nets rerouted   15     27
+==============  =====  =====
+
+The router moved no net beside the 15 that the change touched.
+
+Known limits
+------------
+
+* Each reset input must stay low for at least one period of its own clock.
+  A shorter core reset that asserts just before a ``clk`` edge can end
+  before the clock gates' first forced edge and leave the gated units
+  unreset (DR-82); such a pulse can upset the synchronizer itself in every
+  release.
+* No simulation with cell delays steps a reset across the capture edge.
+  The mend rests on the reset-cone check and on the reasoning in the
+  specification, section Clocks, resets and modes.
+* The reset-cone check stops at every register, so it does not follow a
+  late-reset register into the logic that it feeds, and it follows a gated
+  clock back through buffers and inverters alone (DR-90).
+* ``make signoff-1.5`` and older targets were not run again. Their scripts
+  and configurations are unchanged, and R36's clean build rebuilt 1.3's,
+  1.4's and 1.5's final DEFs with their release runs' digests.
+* The limits of release 1.5 hold as written below.
+
 Langen-FFS release 1.5
 ======================
 
@@ -26,7 +184,7 @@ The record check passed on all 16 figures against R32's, and the clean
 build rebuilt 1.3's and 1.4's final DEFs as R24 and R29 left them. Every
 check had passed before on the same layout, run by groups (R31).
 
-``make signoff`` rebuilds release 1.3's layout in ``build/g1g1`` and 1.4's
+``make signoff-1.5`` rebuilds release 1.3's layout in ``build/g1g1`` and 1.4's
 in ``build/s1g1``, and the own check ``m1g1_base_as_released`` compares
 their final DEFs with R24's and R29's (sha256 ``afef7529...`` and
 ``ffd2ef1e...``). It then synthesizes the patched copy (``make

@@ -1157,10 +1157,10 @@ Reset assertion in metal
 
 Release 1.6 is release 1.5 with the two late resets of section Clocks,
 resets and modes, built from the two spare flops of the reset pools and one
-AO22 in the metal and via masks alone. In 1.5 the ring's configuration copy had the ring
-reset in its load enable (``capture``), and every register without a reset
-behind the six clock gates had the core reset in its gate's enable, both
-straight from a synchronizer's output. Each of these now takes a register
+AO22 in the metal and via masks alone. In 1.5 the ring's configuration copy
+had the ring reset in its load enable (``capture``), and every register
+without a reset behind the six clock gates had the core reset in its gate's
+enable, both straight from a synchronizer's output. Each of these now takes a register
 that follows the synchronizer's output one edge later:
 
 =========================  ============  ===========================  ===========================

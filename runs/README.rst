@@ -59,6 +59,12 @@ R31    c032918     1.5 sign-off by   +31.6 s   0         +7.2 s             0   
 R32    9f9556b     1.5 record run    +31.6 s   0         +7.2 s                      146,310  24,827
 R33    1eda806     1.5 release       +31.6 s   0         +7.2 s             0        146,310  24,827
                    sign-off, pass
+R34    98e31a4     1.6 metal-only    +25.4 x   0         +4.9 x                      146,310  24,827
+                   change, probes
+R35    b0d38d2     1.6 record run,   +31.6 s   0         +6.9 s             0        146,310  24,827
+                   pass
+R36    fdad120     1.6 release       +31.6 s   0         +6.9 s             0        146,310  24,827
+                   sign-off, pass
 =====  ==========  ================  ========  ========  =======  ========  =======  =======  ==========
 
 ``*`` synthesis estimate; ``g`` at global route; ``x`` the flow's own timing
@@ -110,6 +116,12 @@ checkout of ``1eda806`` with the release bars, the sign-off of release 1.5.
 Its first start stopped on a full build disk while rebuilding 1.3, and a
 later start from a fresh clone ended SIGNOFF PASS.
 
+R34 to R36 belong to release 1.6, the late resets built from 1.5's spares
+in metal alone. R34 laid out the change list on 1.5's final database, with
+its timing probe and the own checks. R35 ran 1.6's whole sign-off with
+``--record`` and wrote its figures to ``signoff.csv``, and R36 is ``make
+signoff`` from a clean checkout of ``fdad120`` with the release bars.
+
 R25 rebuilt releases 1.1 and 1.2 (``make handoff`` then ``make
 eco-handoff``) from a clean clone of ``8861757``, after the constraints took
 the period as a parameter and the stage scripts gained the grade's
@@ -131,8 +143,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r25_rebuild_1_2.rst``, ``r26_spares_clock_probe.rst``,
 ``r27_metal_rehearsal.rst``, ``r28_spares_record.rst``,
 ``r29_spares_release.rst``, ``r30_metal_change.rst``,
-``r31_metal_signoff_groups.rst``, ``r32_metal_record.rst`` and
-``r33_metal_release.rst``.
+``r31_metal_signoff_groups.rst``, ``r32_metal_record.rst``,
+``r33_metal_release.rst``, ``r34_reset_change.rst``,
+``r35_reset_record.rst`` and ``r36_reset_release.rst``.
 ``langen_ffs_floorplan.png`` is the 1.1
 layout's floorplan (``make floorplan-image``), ``langen_ffs_eco1.png`` the
 ECO's added cells on it (``make eco-image``, R17's build), and
@@ -141,15 +154,17 @@ grade-image``, the layout of R22 and R23), and ``langen_ffs_1g1_spares.png``
 release 1.4's spare-cell pools on it (``make spares-image``, the layout of
 R28), and ``langen_ffs_1g1_eco2.png`` the nets of release 1.5's change over
 the 1.4 layout at the west end of the die (``make metal-image``, R30's
-layout).
+layout), and ``langen_ffs_1g1_eco3.png`` the nets and spares of release
+1.6's change over the 1.5 layout (``make reset-image``, R34's layout).
 
 ``signoff.csv`` holds the main figures of R13 for ``langen_ffs``, of
 R16 for ``langen_ffs_eco1`` (``kept_nets_rerouted`` from R17's build), of
-R23 for ``langen_ffs_1g1``, of R28 for ``langen_ffs_1g1_spares`` and of
-R32 for ``langen_ffs_1g1_eco2``,
+R23 for ``langen_ffs_1g1``, of R28 for ``langen_ffs_1g1_spares``, of
+R32 for ``langen_ffs_1g1_eco2`` and of R35 for ``langen_ffs_1g1_eco3``,
 written by ``signoff run --record``. Sign-off's record check judges later
 runs against it. R19 matched all 17 items without writing to it. R24
 judged the grade's 14 figures against R23's, R29 release 1.4's against
-R28's and R33 release 1.5's against R32's, and each passed on all 16 items.
+R28's, R33 release 1.5's against R32's and R36 release 1.6's against
+R35's, and each passed on all 16 items.
 Before R13 it held R08's figures, which R09
 matched in all 16 figures.
