@@ -5,13 +5,15 @@
 # adds, and leaves constraints/, doc/ and flow/ at the originals.
 #
 # The copy is made again only when the contents of its inputs change: a stamp
-# holds their SHA-256, rewritten only when it differs.
+# holds their SHA-256, rewritten only when it differs. Python's byte-code
+# caches are no input, so that a model test run beside a copy's users does
+# not make the copy again under them.
 
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_COPIED := rtl tb model tests tools
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_INPUTS = $(sort $(shell find $(ECO_COPIED) -type f)) design.json $(ECO_PATCHES) eco/eco.mk
+ECO_INPUTS = $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')) design.json $(ECO_PATCHES) eco/eco.mk
 
 .PHONY: eco-src eco-units eco-signoff-function
 eco-src: $(ECO_SRC)/design.json

@@ -232,8 +232,16 @@ reset-cones: $(RESET_STAGE)
 	@rm -f $(RESET_BUILD)/cone_cases/*.v
 
 # The same check on the synthesized netlists, for continuous integration:
-# 1.6's must pass and 1.5's fail on the copy
-.PHONY: reset-cones-synth
+# 1.6's must pass and 1.5's fail on the copy. The netlists come from the
+# copies as they stand, which other steps are reading, so neither copy is
+# made again here.
+.PHONY: reset-cones-netlists reset-cones-synth
+reset-cones-netlists:
+	@test -f $(OVERRUN_SRC)/design.json || { echo "reset cones: no 1.5 copy (make overrun-src)"; exit 1; }
+	@test -f $(RESET_SRC)/design.json || { echo "reset cones: no 1.6 copy (make reset-src)"; exit 1; }
+	$(GRADE_MAKE) DESIGN_JSON=$(OVERRUN_SRC)/design.json BUILD=$(OVERRUN_BUILD)/flow synth
+	$(GRADE_MAKE) DESIGN_JSON=$(RESET_SRC)/design.json BUILD=$(RESET_BUILD)/flow synth
+
 reset-cones-synth:
 	@test -f $(RESET_BUILD)/flow/synth/$(TOP).v || { echo "reset cones: no 1.6 netlist (make reset-synth)"; exit 1; }
 	@test -f $(OVERRUN_BUILD)/flow/synth/$(TOP).v || { echo "reset cones: no 1.5 netlist (make overrun-synth)"; exit 1; }

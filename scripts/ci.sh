@@ -166,7 +166,7 @@ reset_checks() {
     fi
     step "${reset_names[1]}" "${flow_cores[@]}" make -o "$reset_src" reset-signoff-function &
     {
-        if step "${reset_names[2]}" "${flow_cores[@]}" make -o "$reset_src" -o "$overrun_src" overrun-synth reset-synth; then
+        if step "${reset_names[2]}" "${flow_cores[@]}" make reset-cones-netlists; then
             step "${reset_names[3]}" "${flow_cores[@]}" make reset-cones-synth
         else
             step "${reset_names[3]}" refuse "the synthesis failed"
